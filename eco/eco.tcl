@@ -312,6 +312,11 @@ foreach inst [$block getInsts] {
 }
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+if {[remove_buffer_chains]} {
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+  remove_buffer_chains
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 legalise $repair_place
 report_moves repaired

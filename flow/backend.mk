@@ -36,6 +36,9 @@ export GRT_ADJUST_UPPER       := 0.15
 # Slew and capacitance margin of the repair on global-route estimates, in %
 export REPAIR_MARGIN          := 35
 export MACRO_OUTPUT_BUFFER    := sg13g2_buf_2
+export MACRO_OUTPUT_LOAD      := 48
+# Every core_clk sink within this window of the latest, in ns
+export CLOCK_PAD_WINDOW       := 0.42
 export FILL_CELLS             := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export DRT_END_ITERATION      := 64
 
@@ -48,7 +51,7 @@ KIT_GDS    := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach cell,$(SRAM_CELLS
 
 CTS_VARS   := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
               CTS_MIN_LAYER CTS_LEAF_BUFFER CTS_SRAM_BUFFER CTS_SRAM_RADIUS CTS_SRAM_LEAD CTS_DELAY_BUFFER CTS_PULL_STEPS CTS_PULL_DISTANCE
-ROUTE_VARS := REPAIR_MARGIN MACRO_OUTPUT_BUFFER GRT_ADJUST_METAL1 GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+ROUTE_VARS := REPAIR_MARGIN MACRO_OUTPUT_BUFFER MACRO_OUTPUT_LOAD CLOCK_PAD_WINDOW GRT_ADJUST_METAL1 GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 .PHONY: cts groute droute route gds layout-image clock-report utilisation scan-shift signoff-scripts signoff-scripts-fail signoff \
         signoff-frozen signoff-eco
@@ -68,14 +71,14 @@ $(STAMPS)/cts: $(B)/5_place.odb FORCE
 
 $(STAMPS)/grt: $(B)/6_cts.odb FORCE
 	@$(STAMP) $@ --files $< flow/global_route.tcl $(PLACE_FILES) $(SDC_FILE) \
-	  --vars $(PLACE_VARS) PLACE_DONT_USE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT CTS_MIN_LAYER $(ROUTE_VARS)
+	  --vars $(PLACE_VARS) PLACE_DONT_USE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT BUFFER_CHAIN_LIMIT CTS_MIN_LAYER $(ROUTE_VARS)
 
 $(STAMPS)/route: $(B)/7_grt.odb FORCE
 	@$(STAMP) $@ --files $< flow/detail_route.tcl $(PLACE_FILES) $(SDC_FILE) \
 	  --vars $(PLACE_VARS) CTS_MIN_LAYER $(ROUTE_VARS) FILL_CELLS DRT_END_ITERATION
 
 $(STAMPS)/repair: $(B)/8_route.odb FORCE
-	@$(STAMP) $@ --files $< flow/route_extract.tcl flow/route_repair.tcl flow/extract.tcl $(PLACE_FILES) $(SDC_FILE) \
+	@$(STAMP) $@ --files $< flow/route_extract.tcl flow/route_repair.tcl flow/extract.tcl flow/clock_pad.tcl $(PLACE_FILES) $(SDC_FILE) \
 	  $(PLATFORM_DIR)/IHP_rcx_patterns.rules \
 	  --vars $(PLACE_VARS) PLACE_DONT_USE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT \
 	  CTS_MIN_LAYER $(ROUTE_VARS) FILL_CELLS DRT_END_ITERATION
@@ -104,11 +107,11 @@ $(B)/final.def $(B)/final.v: $(B)/final.odb
 # second, on a fresh extraction, repairs (runs route-7 and eco-7)
 $(B)/9_repair.odb: $(STAMPS)/repair
 	@$(call run,9_extract,$(OPENROAD) flow/route_extract.tcl)
-	@$(call run,9_repair,env REPAIR_OUT=9_repair $(OPENROAD) flow/route_repair.tcl)
+	@$(call run,9_repair,env CLOCK_PAD=1 REPAIR_OUT=9_repair $(OPENROAD) flow/route_repair.tcl)
 
 $(B)/final.odb: $(B)/9_repair.odb
 	@$(call run,9_extract_2,env REPAIR_START=$< $(OPENROAD) flow/route_extract.tcl)
-	@$(call run,9_repair_2,env REPAIR_START=$< $(OPENROAD) flow/route_repair.tcl)
+	@$(call run,9_repair_2,env CLOCK_PAD=1 REPAIR_START=$< $(OPENROAD) flow/route_repair.tcl)
 
 $(B)/final.gds: $(STAMPS)/gds
 	@$(call run,9_gds,$(PYTHON_EXE) flow/gds.py --def $(B)/final.def --top $(DESIGN_NAME) --map $(LAYER_MAP) \
@@ -169,5 +172,5 @@ signoff-frozen: $(B)/final.gds
 signoff-eco: $(B)/final.gds
 	status=0; \
 	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) handoff-eco || status=1; \
+	$(MAKE) -k eco-scripts handoff-eco || status=1; \
 	exit $$status

@@ -18,7 +18,7 @@ eco_run = mkdir -p $(ECO_LOGS) && { /usr/bin/time -f "$(1) %e s %M kB" $(ECO_ENV
           || { tail -40 $(ECO_LOGS)/$(1).log; echo "make: stage $(1) failed, log $(ECO_LOGS)/$(1).log"; exit 1; }; } \
           && grep -h "^eco\|^$(1) .* s .* kB" $(ECO_LOGS)/$(1).log | tee -a $(ECO_LOGS)/times.txt
 
-.PHONY: eco-kit eco eco-check eco-gds eco-signoff
+.PHONY: eco-kit eco eco-check eco-gds eco-signoff eco-scripts
 
 eco-kit: $(ECO_KIT)/banned_cells.txt
 eco:     $(ECO_DIR)/final.odb eco-check
@@ -93,6 +93,16 @@ eco-check: $(ECO_DIR)/final.odb $(ECO_DIR)/final.v
 # which the ECO lists, so the configuration includes it from the build
 $(ECO_DIR)/frozen_except.toml: $(ECO_REPORTS)/eco_frozen_except.txt eco/frozen_except.py
 	python3 eco/frozen_except.py --list $< --out $@
+
+# The project's own clock report, utilisation check and scan shift
+# simulation on the ECO database, with the late rules
+eco-scripts: $(ECO_DIR)/final.odb $(ECO_DIR)/final.v
+	@mkdir -p $(ECO_REPORTS)
+	$(ECO_ENV) CLOCK_ODB=$(ECO_DIR)/final.odb CLOCK_RULES=$(ECO_KIT)/IHP_rcx_patterns.rules \
+	  CLOCK_REPORT=$(ECO_REPORTS)/clock_report.txt $(OPENROAD) scripts/clock_report.tcl
+	openroad -no_init -no_splash -exit -python scripts/utilisation.py --odb $(ECO_DIR)/final.odb \
+	  | tee $(ECO_REPORTS)/utilisation.txt
+	scripts/scan_shift_sim.sh $(ECO_DIR)/final.v $(B)/reports/scan_chains.txt $(ECO_DIR)/scan_shift
 
 eco-signoff: $(ECO_DIR)/final.gds $(ECO_DIR)/frozen_except.toml eco-check
 	signoff run signoff/tfe_eco.toml -j 6 --record \

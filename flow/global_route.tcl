@@ -42,6 +42,18 @@ proc route_or_stop {label} {
   }
 }
 
+# The router writes a congestion report only when it leaves overflow
+proc end_incremental {label} {
+  global reports_dir
+  set report $reports_dir/grt_congestion_$label.rpt
+  file delete $report
+  global_route -end_incremental -congestion_report_file $report
+  if {[file exists $report]} {
+    puts "global route ($label): overflow after repair, see $report"
+    exit 1
+  }
+}
+
 route_or_stop $pass
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3 > $reports_dir/grt_${pass}_before_repair.txt
@@ -57,18 +69,25 @@ report_worst_slack -min -digits 3 >> $reports_dir/grt_${pass}_before_repair.txt
 global_route -start_incremental
 repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+end_incremental ${pass}_setup
+
+# Buffers are removed outside the incremental mode, which stops on their
+# merged nets (GRT-0703), and the design is routed again
+if {[remove_buffer_chains]} {
+  route_or_stop ${pass}_chains
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+  end_incremental ${pass}_chains_setup
+  estimate_parasitics -global_routing
+}
+
+global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
-
-# The router writes a congestion report only when it leaves overflow
-set report $reports_dir/grt_congestion_${pass}_repair.rpt
-file delete $report
-global_route -end_incremental -congestion_report_file $report
-if {[file exists $report]} {
-  puts "global route ($pass): overflow after repair, see $report"
-  exit 1
-}
+end_incremental ${pass}_repair
 estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------

@@ -100,3 +100,59 @@ proc check_macros {} {
   }
   puts "macros: [expr {[llength $boxes] / 2}] SRAMs legal"
 }
+
+# repair_timing can leave long strings of rebuffer cells on one side path
+# (26 in series on the scheduler's divider in run signoff-2), which then
+# cost that path more than they gained. Strings of BUFFER_CHAIN_LIMIT or
+# more are removed, and the caller repairs again.
+proc remove_buffer_chains {} {
+  set block [ord::get_db_block]
+  set next {}
+  set previous {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]] || ![string match *_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getBTerms]]} {
+        continue
+      }
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [$load getInst]
+        }
+      }
+      set load [lindex $loads 0]
+      if {[llength $loads] == 1 && [string match rebuffer* [$load getName]]
+          && [string match *_buf_* [[$load getMaster] getName]]} {
+        dict set next [$inst getName] [$load getName]
+        dict set previous [$load getName] [$inst getName]
+      }
+    }
+  }
+
+  set names {}
+  set chains 0
+  dict for {first second} $next {
+    if {[dict exists $previous $first]} {
+      continue
+    }
+    set chain [list $first]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] >= $::env(BUFFER_CHAIN_LIMIT)} {
+      lappend names {*}$chain
+      incr chains
+    }
+  }
+
+  # remove_buffers with no argument would strip every buffer, the tree too
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  puts "buffer chains: $chains of $::env(BUFFER_CHAIN_LIMIT) or more rebuffer cells, [llength $names] cells removed"
+  return [llength $names]
+}

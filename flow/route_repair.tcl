@@ -110,6 +110,16 @@ set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_
 
 remove_fillers
 global_route -start_incremental
+
+# Clock padding, in the frozen flow only. The ECO keeps the frozen tree.
+if {[info exists ::env(CLOCK_PAD)] && $::env(CLOCK_PAD)} {
+  source $::env(FLOW_DIR)/clock_pad.tcl
+  if {[pad_clock_tree $::env(CLOCK_PAD_WINDOW)]} {
+    read_constraints
+    set_propagated_clock [all_clocks]
+  }
+}
+
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -186,8 +196,34 @@ foreach name [dict keys $drivers] {
 }
 puts "route repair: [dict size $drivers] drivers over a limit, $upsized sized up"
 
-# An SRAM output over its 64 fF limit gets a buffer at the pin. The read
+# An SRAM output whose load passes MACRO_OUTPUT_LOAD gets a buffer at the
+# pin. Each round routes every SRAM net afresh, and in runs route-6 and
+# route-7 that moved an unbuffered output's load by up to 10 fF, so the
+# threshold stands below the pins' 64 fF limit by more than that. The read
 # path has 1.6 ns to spare against the buffer's delay.
+set scene [sta::find_scene slow]
+set macro_load [expr {$::env(MACRO_OUTPUT_LOAD) * 1e-15}]
+set macro_checked 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins [$inst getName]/*] {
+    set net [$pin net]
+    if {[get_property $pin direction] ne "output" || $net eq "NULL" || $net eq ""} {
+      continue
+    }
+    incr macro_checked
+    if {[$net capacitance $scene max] > $macro_load} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict set macro_outputs [list [$inst getName] [[$iterm getMTerm] getName]] [$iterm getNet]
+    }
+  }
+}
+if {$macro_checked == 0} {
+  error "route repair: no SRAM output found"
+}
+puts "route repair: $macro_checked SRAM outputs checked against $::env(MACRO_OUTPUT_LOAD) fF"
 set dbu [$block getDbUnitsPerMicron]
 set buffered 0
 dict for {key net} $macro_outputs {
@@ -205,7 +241,7 @@ dict for {key net} $macro_outputs {
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name sram_output_buffer_$buffered -net_name sram_output_net_$buffered
 }
-puts "route repair: [dict size $macro_outputs] SRAM outputs over their limit buffered"
+puts "route repair: [dict size $macro_outputs] SRAM outputs over their limit or $::env(MACRO_OUTPUT_LOAD) fF buffered"
 
 # Only new and resized cells move. The rest are locked while the legaliser
 # runs, so that their wires stay valid.

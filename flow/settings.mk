@@ -87,3 +87,4 @@ export HOLD_SLACK_MARGIN      := 0.05
 # cell that the late kit keeps
 export PLACE_DONT_USE         := $(SYNTH_DONT_USE) sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
 export TNS_END_PERCENT        := 100
+export BUFFER_CHAIN_LIMIT     := 4

@@ -5,6 +5,7 @@
 # Run with the flow's environment: openroad -exit scripts/clock_report.tcl
 # CLOCK_ODB names the database (default final.odb), CLOCK_PARASITICS is
 # extract (default, the routed design), global_route or placement.
+# CLOCK_RULES names other extraction rules (the late kit's for the ECO).
 
 set max_insertion_ns 3.0
 set max_skew_ns      0.6
@@ -69,7 +70,7 @@ if {[catch {
     extract {
       # Nominal rules, with capacitance scaled to the max-RC spread that
       # sign-off uses for the slow corner
-      set rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+      set rules [expr {[info exists ::env(CLOCK_RULES)] ? $::env(CLOCK_RULES) : "$::env(PLATFORM_DIR)/IHP_rcx_patterns.rules"}]
       set raw   $build_dir/clock_report_raw.spef
       set spef  $build_dir/clock_report_$corner.spef
       define_process_corner -ext_model_index 0 X
