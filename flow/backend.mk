@@ -37,8 +37,12 @@ export GRT_ADJUST_UPPER       := 0.15
 export REPAIR_MARGIN          := 35
 export MACRO_OUTPUT_BUFFER    := sg13g2_buf_2
 export MACRO_OUTPUT_LOAD      := 48
-# Every core_clk sink within this window of the latest, in ns
+# Hold uncertainty at the SRAM clock pins while hold is repaired, in ns
+# (the SDC's 0.05 and 0.15 for rerouting)
+export MACRO_HOLD_UNCERTAINTY := 0.2
+# Register and SRAM clock pins within these windows of the latest sink, in ns
 export CLOCK_PAD_WINDOW       := 0.42
+export CLOCK_PAD_SRAM_WINDOW  := 0.5
 export FILL_CELLS             := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export DRT_END_ITERATION      := 64
 
@@ -51,7 +55,7 @@ KIT_GDS    := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach cell,$(SRAM_CELLS
 
 CTS_VARS   := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
               CTS_MIN_LAYER CTS_LEAF_BUFFER CTS_SRAM_BUFFER CTS_SRAM_RADIUS CTS_SRAM_LEAD CTS_DELAY_BUFFER CTS_PULL_STEPS CTS_PULL_DISTANCE
-ROUTE_VARS := REPAIR_MARGIN MACRO_OUTPUT_BUFFER MACRO_OUTPUT_LOAD CLOCK_PAD_WINDOW GRT_ADJUST_METAL1 GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+ROUTE_VARS := REPAIR_MARGIN MACRO_OUTPUT_BUFFER MACRO_OUTPUT_LOAD MACRO_HOLD_UNCERTAINTY CLOCK_PAD_WINDOW CLOCK_PAD_SRAM_WINDOW GRT_ADJUST_METAL1 GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 .PHONY: cts groute droute route gds layout-image clock-report utilisation scan-shift signoff-scripts signoff-scripts-fail signoff \
         signoff-frozen signoff-eco

@@ -4,11 +4,11 @@
 
 # The tree is balanced on placement estimates, but its nets that are taken
 # round an SRAM strip come out up to 0.5 ns slower once routed, and their
-# subtrees arrive last (runs signoff-2 and clock-1). Every core_clk sink is
-# brought within CLOCK_PAD_WINDOW of the latest one on the extracted design.
-# Delay buffers go ahead of the highest tree cell whose whole subtree is
-# early, so that few are needed, and none may make its subtree later than
-# the latest sink.
+# subtrees arrive last (run signoff-2). Every register clock pin is brought
+# within CLOCK_PAD_WINDOW of the latest sink on the extracted design, and
+# every SRAM clock pin within CLOCK_PAD_SRAM_WINDOW, so that the SRAMs still
+# lead. Delay buffers go ahead of the highest tree cell whose whole subtree
+# is early, so that few are needed, and none may take a sink past its cap.
 
 # Late arrival of the rising core_clk edge at a pin, slow corner, in ns
 proc pad_latency {pin} {
@@ -45,27 +45,40 @@ proc pad_driver {net} {
   return ""
 }
 
-# Earliest and latest sink below a tree cell
+# Delay that the earliest sink below a tree cell still needs, and the delay
+# that the sink nearest its cap can still take
 proc pad_span {node} {
-  global pad_sinks pad_children pad_spans
+  global pad_sinks pad_children pad_spans pad_bands
   if {[dict exists $pad_spans $node]} {
     return [dict get $pad_spans $node]
   }
-  set times {}
+  set needs {}
+  set rooms {}
   if {[dict exists $pad_sinks $node]} {
-    lappend times {*}[dict get $pad_sinks $node]
+    foreach sink [dict get $pad_sinks $node] {
+      lassign $sink time kind
+      lassign [dict get $pad_bands $kind] target cap
+      lappend needs [expr {$target - $time}]
+      lappend rooms [expr {$cap - $time}]
+    }
   }
   if {[dict exists $pad_children $node]} {
     foreach child [dict get $pad_children $node] {
-      lappend times {*}[pad_span $child]
+      lassign [pad_span $child] need room
+      lappend needs $need
+      lappend rooms $room
     }
   }
-  set span [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  set span [list [tcl::mathfunc::max {*}$needs] [tcl::mathfunc::min {*}$rooms]]
   dict set pad_spans $node $span
   return $span
 }
 
-# Delay buffers ahead of a tree cell, one at a time, measured in place
+# Delay buffers ahead of a tree cell, one at a time, measured in place. The
+# first buffer takes the slow slew of a long tree net and was measured at up
+# to 0.23 ns, later ones at about 0.12 to 0.16 ns. A buffer goes in only if
+# the room left could take a third more than the last one, since removing
+# one again inside the incremental routing session stops it (GRT-0703).
 proc pad_node {node need room} {
   global pad_count
   set block [ord::get_db_block]
@@ -73,26 +86,22 @@ proc pad_node {node need room} {
   set inst [$block findInst $node]
   set input [pad_input $inst]
   set input_pin [sta::find_pin $node/[[$input getMTerm] getName]]
-  set before [pad_latency $input_pin]
   lassign [$inst getLocation] x y
   set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   set first $inst
   set first_pin [[$input getMTerm] getName]
   set added 0.0
-  while {$added < $need} {
+  set step 0.25
+  while {$added < $need && $room - $added >= $step} {
     insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -net [[[$first findITerm $first_pin] getNet] getName] \
       -load_pins [list [$first getName]/$first_pin] -location $location \
       -buffer_name clock_pad -net_name clock_pad_net
-    set pad [$block findInst [pad_driver [[$first findITerm $first_pin] getNet]]]
-    sta::worst_slack_cmd max
-    set delay [expr {[pad_latency $input_pin] - [pad_latency [sta::find_pin [$pad getName]/A]]}]
-    if {$delay > $room} {
-      remove_buffers [$pad getName]
-      break
-    }
-    set added $delay
-    set first $pad
+    set first [$block findInst [pad_driver [[$first findITerm $first_pin] getNet]]]
     set first_pin A
+    sta::worst_slack_cmd max
+    set delay [expr {[pad_latency $input_pin] - [pad_latency [sta::find_pin [$first getName]/A]]}]
+    set step [expr {1.33 * ($delay - $added)}]
+    set added $delay
     incr pad_count
   }
   puts [format "clock pad: %-40s needs %.3f, room %.3f, padded %.3f ns" $node $need $room $added]
@@ -100,10 +109,10 @@ proc pad_node {node need room} {
 }
 
 proc pad_subtree {node above} {
-  global pad_children pad_target pad_latest
-  lassign [pad_span $node] earliest latest
-  set need [expr {$pad_target - ($earliest + $above)}]
-  set room [expr {$pad_latest - ($latest + $above)}]
+  global pad_children
+  lassign [pad_span $node] need room
+  set need [expr {$need - $above}]
+  set room [expr {$room - $above}]
   set added 0.0
   if {$need > 0.02 && $room > 0.05} {
     set added [pad_node $node $need $room]
@@ -115,8 +124,8 @@ proc pad_subtree {node above} {
   }
 }
 
-proc pad_clock_tree {window} {
-  global pad_sinks pad_children pad_spans pad_target pad_latest pad_count
+proc pad_clock_tree {window sram_window} {
+  global pad_sinks pad_children pad_spans pad_bands pad_count
   set block [ord::get_db_block]
   sta::worst_slack_cmd max
 
@@ -125,6 +134,8 @@ proc pad_clock_tree {window} {
   set pad_children {}
   set pad_spans {}
   set parents {}
+  set latest 0.0
+  set earliest ""
   foreach pin [all_registers -clock core_clk -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[string match *lgcp* [[$inst getMaster] getName]]} {
@@ -134,8 +145,10 @@ proc pad_clock_tree {window} {
     if {$time eq ""} {
       error "clock pad: [get_full_name $pin] has no propagated arrival"
     }
+    set latest [expr {max($latest, $time)}]
+    set earliest [expr {$earliest eq "" ? $time : min($earliest, $time)}]
     set node [pad_driver [[sta::sta_to_db_pin $pin] getNet]]
-    dict lappend pad_sinks $node $time
+    dict lappend pad_sinks $node [list $time [expr {[[$inst getMaster] isBlock] ? "sram" : "register"}]]
     while {$node ne "" && ![dict exists $parents $node]} {
       set input [pad_input [$block findInst $node]]
       set parent [expr {$input eq "" ? "" : [pad_driver [$input getNet]]}]
@@ -150,10 +163,15 @@ proc pad_clock_tree {window} {
   if {[llength $roots] != 1} {
     error "clock pad: core_clk tree has roots {$roots}"
   }
-  lassign [pad_span [lindex $roots 0]] earliest pad_latest
-  set pad_target [expr {$pad_latest - $window}]
-  puts [format "clock pad: %d tree cells, sinks %.3f to %.3f ns, target %.3f ns" \
-    [dict size $parents] $earliest $pad_latest $pad_target]
+
+  # Registers within the window of the latest sink. SRAM pins lead, within
+  # the wider SRAM window, and are padded at most 0.2 ns past its start.
+  set register_target [expr {$latest - $window}]
+  set sram_target     [expr {$latest - $sram_window}]
+  set pad_bands [dict create register [list $register_target $latest] \
+    sram [list $sram_target [expr {$sram_target + 0.2}]]]
+  puts [format "clock pad: %d tree cells, sinks %.3f to %.3f ns, targets %.3f (registers) and %.3f ns (SRAMs)" \
+    [dict size $parents] $earliest $latest $register_target $sram_target]
 
   set pad_count 0
   pad_subtree [lindex $roots 0] 0.0

@@ -114,7 +114,7 @@ global_route -start_incremental
 # Clock padding, in the frozen flow only. The ECO keeps the frozen tree.
 if {[info exists ::env(CLOCK_PAD)] && $::env(CLOCK_PAD)} {
   source $::env(FLOW_DIR)/clock_pad.tcl
-  if {[pad_clock_tree $::env(CLOCK_PAD_WINDOW)]} {
+  if {[pad_clock_tree $::env(CLOCK_PAD_WINDOW) $::env(CLOCK_PAD_SRAM_WINDOW)]} {
     read_constraints
     set_propagated_clock [all_clocks]
   }
@@ -122,7 +122,19 @@ if {[info exists ::env(CLOCK_PAD)] && $::env(CLOCK_PAD)} {
 
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+
+# Hold at the SRAM inputs is repaired against a larger uncertainty at the
+# SRAM clock pins. Each round routes every SRAM net afresh, which took up to
+# 0.19 ns of hold slack from the repaired SRAM inputs in run route-8.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_clock_pins [$inst getName]/A_CLK
+  }
+}
+set_clock_uncertainty -hold $::env(MACRO_HOLD_UNCERTAINTY) [get_pins $macro_clock_pins]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+unset_clock_uncertainty -hold [get_pins $macro_clock_pins]
 
 # Drivers still over a capacitance or slew limit on the extracted parasitics
 # are sized up one drive. The resizer can't rebuffer these nets without an
