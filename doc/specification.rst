@@ -869,6 +869,15 @@ SRAM clock lead                     about      helps the read path and the
                                     0.2 ns     SRAM input hold
 =================================== ========== ===============================
 
+The tree is balanced once more on the routed and extracted design. Vertical
+clock wires can't cross an SRAM strip, so a tree net whose loads lie on both
+sides of one is routed round it and arrives up to 0.5 ns later than the tree
+builder's estimate (run signoff-2). The repair stage therefore pads the early
+subtrees with sg13g2_buf_2 delay buffers until every register clock pin is
+within 0.42 ns of the latest sink and every SRAM clock pin lies 0.3 to 0.5 ns
+before it. Hold at the SRAM inputs is repaired with 0.15 ns more uncertainty
+than the SDC's, since each repair round routes the SRAM nets again.
+
 SRAM input hold
 ---------------
 

@@ -18,3 +18,6 @@ route-6,2026-12-22,512d033,final,0.260,0.000,0.056,0,0,,SRAM outputs buffered; 1
 eco-6,2026-12-22,512d033,eco_final,-0.364,,-0.049,0,0,,ECO final repair rerun on signoff-2's ECO routing; port skew 0.538 ns
 route-7,2026-12-22,512d033,final,0.260,0.000,0.056,0,0,,second repair round on route-6's final database; 1 SRAM output at 71.5 fF
 eco-7,2026-12-22,512d033,eco_final,-0.111,,0.052,0,0,,second ECO repair round on eco-6's final database; 1 setup endpoint; port skew 0.539 ns
+grt-1,2026-12-23,072bea8,7_grt,0.079,0.000,0.050,0,,,signoff-2's clock tree database; one chain of 26 rebuffer cells removed; setup was -0.123
+route-8,2026-12-23,072bea8,final,0.096,0.000,-0.054,0,0,,signoff-2's routing; clock padding 21 buffers; own skew 0.396 ns; SRAMs lag up to 0.19 ns; SRAM input hold missed after rerouting
+route-9,2026-12-23,5313bf5,final,0.231,0.000,0.033,0,0,,signoff-2's routing; SRAM clock band and SRAM hold uncertainty; 20 pad buffers; own skew 0.438 ns; 0 electrical
