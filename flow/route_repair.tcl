@@ -163,6 +163,7 @@ proc next_drive {cell} {
 }
 
 set dont_use [concat $::env(PLACE_DONT_USE) $banned]
+set scene [sta::find_scene slow]
 set overloaded_report $reports_dir/repair_overloaded.txt
 proc report_overloaded {} {
   report_check_types -max_capacitance -max_slew -violators
@@ -197,6 +198,50 @@ foreach line [split [read $handle] "\n"] {
   }
 }
 close $handle
+
+# Drivers within DRIVER_LOAD_MARGIN of their Liberty capacitance limit are
+# sized up too. Sign-off's extraction read one register output 0.7 fF over
+# its 300 fF limit in run signoff-3, where this stage saw it met.
+set cap_limits {}
+set handle [open [lindex $::env(SLOW_LIBS) 0]]
+set cell ""
+set pin ""
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+    set pin ""
+  } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+  } elseif {$pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([\d.eE+-]+)} $line -> limit]} {
+    dict set cap_limits $cell/$pin [expr {$limit * 1e-12}]
+  }
+}
+close $handle
+if {[dict size $cap_limits] == 0} {
+  error "route repair: no max_capacitance in [lindex $::env(SLOW_LIBS) 0]"
+}
+set near 0
+foreach sta_net [get_nets *] {
+  set load [$sta_net capacitance $scene max]
+  if {$load < 0.1e-12} {
+    continue
+  }
+  set net [sta::sta_to_db_net $sta_net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set key [[$inst getMaster] getName]/[[$iterm getMTerm] getName]
+    if {![dict exists $cap_limits $key] || [dict exists $drivers [$inst getName]]} {
+      continue
+    }
+    if {$load > (1.0 - $::env(DRIVER_LOAD_MARGIN) / 100.0) * [dict get $cap_limits $key]} {
+      dict set drivers [$inst getName] 1
+      incr near
+    }
+  }
+}
+puts "route repair: $near drivers within $::env(DRIVER_LOAD_MARGIN)% of their capacitance limit"
+
 set upsized 0
 foreach name [dict keys $drivers] {
   set inst [$block findInst $name]
@@ -213,7 +258,6 @@ puts "route repair: [dict size $drivers] drivers over a limit, $upsized sized up
 # route-7 that moved an unbuffered output's load by up to 10 fF, so the
 # threshold stands below the pins' 64 fF limit by more than that. The read
 # path has 1.6 ns to spare against the buffer's delay.
-set scene [sta::find_scene slow]
 set macro_load [expr {$::env(MACRO_OUTPUT_LOAD) * 1e-15}]
 set macro_checked 0
 foreach inst [$block getInsts] {
