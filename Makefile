@@ -102,7 +102,8 @@ CHECK_ODB ?= $(B)/4_gpl.odb
 
 check-floorplan: $(CHECK_ODB)
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
-	  --odb $(CHECK_ODB) --settings flow/settings.mk | tee $(B)/reports/check_floorplan.txt
+	  --odb $(CHECK_ODB) --settings flow/settings.mk > $(B)/reports/check_floorplan.txt; \
+	  status=$$?; cat $(B)/reports/check_floorplan.txt; exit $$status
 
 # The check must reject a design broken in known ways (tests/cases)
 BAD_ODB := $(B)/check_bad.odb

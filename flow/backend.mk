@@ -132,7 +132,8 @@ clock-report: $(CLOCK_ODB)
 	$(OPENROAD) scripts/clock_report.tcl
 
 utilisation: $(B)/final.odb
-	openroad -no_init -no_splash -exit -python scripts/utilisation.py --odb $(B)/final.odb | tee $(B)/reports/utilisation.txt
+	openroad -no_init -no_splash -exit -python scripts/utilisation.py --odb $(B)/final.odb \
+	  > $(B)/reports/utilisation.txt; status=$$?; cat $(B)/reports/utilisation.txt; exit $$status
 
 scan-shift: $(B)/final.v
 	scripts/scan_shift_sim.sh $(B)/final.v $(B)/reports/scan_chains.txt $(B)/scan_shift

@@ -18,7 +18,7 @@ eco_run = mkdir -p $(ECO_LOGS) && { /usr/bin/time -f "$(1) %e s %M kB" $(ECO_ENV
           || { tail -40 $(ECO_LOGS)/$(1).log; echo "make: stage $(1) failed, log $(ECO_LOGS)/$(1).log"; exit 1; }; } \
           && grep -h "^eco\|^$(1) .* s .* kB" $(ECO_LOGS)/$(1).log | tee -a $(ECO_LOGS)/times.txt
 
-.PHONY: eco-kit eco eco-check eco-gds eco-signoff eco-scripts
+.PHONY: eco-kit eco eco-check eco-gds eco-signoff eco-scripts eco-clock-report eco-utilisation eco-scan-shift
 
 eco-kit: $(ECO_KIT)/banned_cells.txt
 eco:     $(ECO_DIR)/final.odb eco-check
@@ -81,10 +81,12 @@ eco-check: $(ECO_DIR)/final.odb $(ECO_DIR)/final.v
 	@mkdir -p $(ECO_REPORTS)
 	! $(CHECK_BANNED) --odb $(ECO_START) > $(ECO_REPORTS)/banned_start.txt
 	tail -1 $(ECO_REPORTS)/banned_start.txt
-	$(CHECK_BANNED) --odb $(ECO_DIR)/final.odb | tee $(ECO_REPORTS)/banned_final.txt
+	$(CHECK_BANNED) --odb $(ECO_DIR)/final.odb > $(ECO_REPORTS)/banned_final.txt; \
+	  status=$$?; cat $(ECO_REPORTS)/banned_final.txt; exit $$status
 	! $(CHECK_NAMES) --netlist tests/cases/name_clash.v > $(ECO_REPORTS)/names_bad.txt
 	tail -1 $(ECO_REPORTS)/names_bad.txt
-	$(CHECK_NAMES) --netlist $(ECO_DIR)/final.v | tee $(ECO_REPORTS)/names_final.txt
+	$(CHECK_NAMES) --netlist $(ECO_DIR)/final.v > $(ECO_REPORTS)/names_final.txt; \
+	  status=$$?; cat $(ECO_REPORTS)/names_final.txt; exit $$status
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -95,13 +97,21 @@ $(ECO_DIR)/frozen_except.toml: $(ECO_REPORTS)/eco_frozen_except.txt eco/frozen_e
 	python3 eco/frozen_except.py --list $< --out $@
 
 # The project's own clock report, utilisation check and scan shift
-# simulation on the ECO database, with the late rules
-eco-scripts: $(ECO_DIR)/final.odb $(ECO_DIR)/final.v
+# simulation on the ECO database, with the late rules. Each is a target of
+# its own, so that make -k runs the others when one fails.
+eco-scripts: eco-clock-report eco-utilisation eco-scan-shift
+
+eco-clock-report: $(ECO_DIR)/final.odb
 	@mkdir -p $(ECO_REPORTS)
 	$(ECO_ENV) CLOCK_ODB=$(ECO_DIR)/final.odb CLOCK_RULES=$(ECO_KIT)/IHP_rcx_patterns.rules \
 	  CLOCK_REPORT=$(ECO_REPORTS)/clock_report.txt $(OPENROAD) scripts/clock_report.tcl
+
+eco-utilisation: $(ECO_DIR)/final.odb
+	@mkdir -p $(ECO_REPORTS)
 	openroad -no_init -no_splash -exit -python scripts/utilisation.py --odb $(ECO_DIR)/final.odb \
-	  | tee $(ECO_REPORTS)/utilisation.txt
+	  > $(ECO_REPORTS)/utilisation.txt; status=$$?; cat $(ECO_REPORTS)/utilisation.txt; exit $$status
+
+eco-scan-shift: $(ECO_DIR)/final.v
 	scripts/scan_shift_sim.sh $(ECO_DIR)/final.v $(B)/reports/scan_chains.txt $(ECO_DIR)/scan_shift
 
 eco-signoff: $(ECO_DIR)/final.gds $(ECO_DIR)/frozen_except.toml eco-check
