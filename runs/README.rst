@@ -30,6 +30,7 @@ ci-4        fd30669     ``.ci/run`` on a clean clone, empty HOME      passes in 
 ci-5        27b233d     ``.ci/run`` on a clean clone, empty HOME      passes in 12 min 35 s, mutants included
 ir-1        946d3c6     ``signoff run --only power,ir`` on route-2    0.056% drop fed at the TopMetal2
                                                                       crossings (2,212 feed points)
+ci-6        f4b9288     ``.ci/run`` on a clean clone, empty HOME      passes in 13 min 40 s, mutants included
 ==========  ==========  ============================================  ======================================
 
 Records:
@@ -50,6 +51,10 @@ Records:
 * ``12_eco_trial.rst``: the kit update ECO in three stages.
 * ``13_signoff_clean.rst``: ``make signoff`` from a clean checkout, and the
   repair reruns after it.
+* ``14_clock_padding.rst``: late clock subtrees behind SRAM detours, clock
+  padding on the routed design, SRAM output margin and rebuffer chains.
+* ``15_signoff_third.rst``: ``make signoff`` with clock padding, and one more
+  repair round (route-10).
 
 ``layout.png`` is written by ``scripts/layout_image.py`` (``make
-layout-image``) from the GDS of run signoff-2.
+layout-image``) from the GDS of run route-10.

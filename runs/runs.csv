@@ -21,3 +21,5 @@ eco-7,2026-12-22,512d033,eco_final,-0.111,,0.052,0,0,,second ECO repair round on
 grt-1,2026-12-23,072bea8,7_grt,0.079,0.000,0.050,0,,,signoff-2's clock tree database; one chain of 26 rebuffer cells removed; setup was -0.123
 route-8,2026-12-23,072bea8,final,0.096,0.000,-0.054,0,0,,signoff-2's routing; clock padding 21 buffers; own skew 0.396 ns; SRAMs lag up to 0.19 ns; SRAM input hold missed after rerouting
 route-9,2026-12-23,5313bf5,final,0.231,0.000,0.033,0,0,,signoff-2's routing; SRAM clock band and SRAM hold uncertainty; 20 pad buffers; own skew 0.438 ns; 0 electrical
+signoff-3,2026-12-23,5313bf5,signoff,0.169,,0.045,0,0,1297940,make signoff from a clean checkout; 27 checks pass incl drc lvs slack clocks; one register output 300.7 fF over 300 fF; own skew 0.518 ns; ECO sign-off killed by out-of-memory
+route-10,2026-12-23,f4b9288,signoff,0.164,,0.052,0,0,1298034,third repair round on signoff-3's database with the 5% driver load margin; SIGNOFF PASS; own skew 0.517 ns

@@ -2,19 +2,19 @@ name,figure,value
 tfe,bench_cycles,827608
 tfe,bench_ingress_words_per_cycle,1
 tfe,bench_sample_interval_cycles,15
-tfe,cell_area_um2,1.29336e+06
+tfe,cell_area_um2,1.29803e+06
 tfe,core_area_um2,7.41046e+06
 tfe,die_area_um2,7.53134e+06
-tfe,excepted_endpoints,5344
+tfe,excepted_endpoints,5346
 tfe,exceptions,20
-tfe,hold_slack_ns,-0.055922
+tfe,hold_slack_ns,0.052209
 tfe,max_delays_ns,99.645
 tfe,period_ns,9.645
-tfe,power_mw,66.7173
-tfe,setup_slack_ns,0.260833
+tfe,power_mw,66.7531
+tfe,setup_slack_ns,0.164187
 tfe,synth_cells,114001
-tfe,timed_endpoints,49820
-tfe,wire_length_um,3.80415e+06
+tfe,timed_endpoints,49821
+tfe,wire_length_um,3.81291e+06
 tfe_eco,bench_cycles,827608
 tfe_eco,bench_ingress_words_per_cycle,1
 tfe_eco,bench_sample_interval_cycles,15

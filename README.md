@@ -9,51 +9,54 @@ intervals and the TxID overlay, at 6.912 Msps to the upconverter. It is
 hardened flat in IHP SG13G2 as level `tfe` (top module `climate_tfe`) at
 103.68 MHz, with ten kit SRAMs.
 
-![Routed layout, run signoff-2](runs/layout.png)
+![Routed layout, run route-10](runs/layout.png)
 
-The design is **not signed off**. One `make signoff` from a clean checkout
-(run signoff-2, stage scripts of cf8e5c2) rebuilt the frozen level and the
-ECO to GDS and ran the sign-off command on both. On the frozen level it
-passed DRC, LVS, equivalence, RTL and gate simulation, mutants, crossings,
-routing, antennas, power and IR, and failed hold by 0.056 ns at the tunnel
-inputs, 14 capacitance limits and (through a stale pending row) clocks. The
-repair stage was then fixed and rerun on that routed database (runs route-4
-to route-7, scripts of 512d033, the last two rounds now both part of
-`make`): the sign-off timing group passes slack in both modes at every
-corner and clock-pin slew, and one SRAM output stays over its capacitance
-limit. The ECO database (run eco-7) still misses setup by 0.111 ns on one
-path, port skew and one SRAM output load under the late rules. The clock skew target is missed (0.804 ns). Every miss
-stands in signoff/pending with its figure and cause. The table gives each
-target with the latest measured figure, the run that produced it and the
-commit of the files that run used. Runs are described in [runs/](runs/), and
-runs/signoff.csv holds the figures recorded by run signoff-2.
+The frozen level is **signed off** on run route-10: the sign-off command
+ended SIGNOFF PASS on its database and GDS (commit f4b9288), every check
+run, DRC and LVS included. Route-10 is the database of run signoff-3, one
+`make signoff` from a clean checkout at 5313bf5, with one more round of the
+repair stage, which now also sizes up drivers within 5% of their
+capacitance limit. Signoff-3 itself passed 27 checks and missed one
+register output's capacitance limit by 0.7 fF. A full `make signoff` at
+f4b9288 or later, which would run the margin in both repair rounds, has not
+been run. The clock skew target is met by padding the early clock subtrees
+on the routed design (0.517 ns). On the ECO database of signoff-3 the sign-off run was stopped by the
+out-of-memory killer after it had passed 20 checks, slack, electrical,
+clocks and frozen among them, and the project's own clock report misses
+its skew target under the late rules (0.630 ns), as signoff/pending records. The table gives each target with
+the latest measured figure, the run that produced it and the commit of the
+files that run used. Runs are described in [runs/](runs/), and
+runs/signoff.csv holds the figures that the sign-off command recorded for
+route-10 and for the ECO.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, slow corner, func and shift | slack >= 0 | +0.260 ns (extracted, sign-off timing group) | route-7, 512d033 |
-| Hold, all corners, both modes | slack >= 0 | +0.056 ns | route-7, 512d033 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 1 SRAM output over capacitance (71.5 fF against 64 fF), slew and fanout met | route-7, 512d033 |
-| Clock-pin slew at typical | <= 150 ps | 132 ps | route-6, 512d033 |
-| Core insertion delay | <= 3.0 ns | 2.566 ns latest sink (own script), 2.00 ns mean (sign-off figure) | signoff-2, fd30669 / route-6 |
-| Core clock skew, all sinks | <= 0.6 ns | 0.804 ns (own script), 0.669 ns (sign-off figure): missed | signoff-2, fd30669 / route-6 |
-| `ifft_` to `duc_` latency | <= 4 cycles | asserted by the bench in every frame run, passes | signoff-2, fd30669 |
-| First bootstrap sample on the scheduled sample, preamble with no gap | exact | asserted by the bench, passes | signoff-2, fd30669 |
-| Sample interval on `duc_` | 15 cycles | 15.000 | signoff-2, fd30669 |
-| Ingress words per cycle of `tun_tvalid` | >= 1.0 | 1.000 within bursts of one matrix (R16) | signoff-2, fd30669 |
-| Static IR drop per rail | <= 3% | passes, fed at the TopMetal2 crossings at 180 um (0.056% on route-2) | signoff-2, fd30669 / ir-1 |
-| Power on the sustained workload | (figure) | 66.7 mW | signoff-2, fd30669 |
-| Utilisation | 52% | 51.5% routed | signoff-2, fd30669 |
-| Outline aspect | 3:2 | 3334.08 x 2222.64 um core | signoff-2, fd30669 |
-| Cells after synthesis | planned 31,000 | 114,001 with buffers (53,335 logic cells at signoff-1) | signoff-2, fd30669 |
-| DRC, LVS | clean | DRC and LVS clean on the frozen and the ECO GDS | signoff-2, fd30669 |
-| Line and branch coverage | >= 90% | 98.4% lines, 96.3% branches | signoff-2, fd30669 |
-| Mutants caught | 26 of 30, 14 of 20 control | passes both bars | signoff-2, fd30669 |
-| Scan shift through every chain | all chains | 17 chains flush (16 x 657 or 658, 1 x 293) | signoff-2, fd30669 |
+| Setup, slow corner, func and shift | slack >= 0 | +0.164 ns (sign-off, extracted) | route-10, f4b9288 |
+| Hold, all corners, both modes | slack >= 0 | +0.052 ns (sign-off) | route-10, f4b9288 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met (worst 47.2 fF of 64 fF at an SRAM output); signoff-3 had one register output at 300.7 fF against 300 fF | route-10, f4b9288; signoff-3, 5313bf5 |
+| Clock-pin slew at typical | <= 150 ps | 134.4 ps | route-10, f4b9288 |
+| Port skew at the port registers | <= 0.5 ns | 0.238 ns | route-10, f4b9288 |
+| Core insertion delay | <= 3.0 ns | 2.552 ns latest sink (own script), 2.205 ns mean (sign-off figure) | route-10, f4b9288 |
+| Core clock skew, all sinks | <= 0.6 ns | 0.517 ns (own script), 0.403 ns (sign-off figure) | route-10, f4b9288 |
+| SRAM clock lead | about 0.2 ns | 0.175 to 0.279 ns before the register mean | route-10, f4b9288 |
+| `ifft_` to `duc_` latency | <= 4 cycles | asserted by the bench in every frame run, passes | route-10, f4b9288 |
+| First bootstrap sample on the scheduled sample, preamble with no gap | exact | asserted by the bench, passes | route-10, f4b9288 |
+| Sample interval on `duc_` | 15 cycles | 15.000 | route-10, f4b9288 |
+| Ingress words per cycle of `tun_tvalid` | >= 1.0 | 1.000 within bursts of one matrix (R16) | route-10, f4b9288 |
+| Static IR drop per rail | <= 3% | 0.079%, fed at the TopMetal2 crossings at 180 um | route-10, f4b9288 |
+| Power on the sustained workload | (figure) | 66.8 mW | route-10, f4b9288 |
+| Utilisation | 52% | 51.60% routed | route-10, f4b9288 |
+| Outline aspect | 3:2 | 3334.08 x 2222.64 um core | route-10, f4b9288 |
+| Cells after synthesis | planned 31,000 | 114,001 with buffers, 53,420 logic cells | route-10, f4b9288 |
+| DRC, LVS | clean | clean | route-10, f4b9288 |
+| Line and branch coverage | >= 90% | 98.4% lines, 96.3% branches | route-10, f4b9288 |
+| Mutants caught | 85% of all, 70% of control | 26 of 30, 16 of 20 control | route-10, f4b9288 |
+| Scan shift through every chain | all chains | 17 chains flush (16 x 657 or 658, 1 x 293) | route-10, f4b9288 |
 | Four-state run, no unknown control output | none | passes | tests/four_state, 8a0d256 |
-| After ECO: banned instances | 0 | 0 of 345,347 instances; the frozen database has 45,522 | signoff-2, fd30669 |
-| After ECO: setup and hold under the late rules | slack >= 0 | setup -0.111 ns on one path: missed; hold +0.052 ns | eco-7, 512d033 |
-| After ECO: port skew, electrical | 0.5 ns; limits | port skew 0.539 ns, one SRAM output at 64.5 fF: missed | eco-7, 512d033 |
-| After ECO: frozen ports, pins, outline, logic, clock tree | unchanged | passes | signoff-2, fd30669 |
+| After ECO: banned instances | 0 | 0 of 345,359 instances; the frozen database has 45,496 | signoff-3, 5313bf5 |
+| After ECO: setup, hold, port skew, electrical under the late rules | limits | pass (sign-off run stopped before DRC) | signoff-3, 5313bf5 |
+| After ECO: frozen ports, pins, outline, logic, clock tree | unchanged | passes | signoff-3, 5313bf5 |
+| After ECO: core clock skew (own script) | <= 0.6 ns | 0.630 ns: missed | signoff-3, 5313bf5 |
 
 ## Layout of the repository
 
@@ -83,7 +86,7 @@ views from `$FLOW_HOME/platforms/ihp-sg13g2`; run-time copies go under build/.
 The test command, which CI runs, is `.ci/run` (it calls `make ci`: the
 function checks of `signoff run` with coverage and mutants, the flow through
 global placement with its floorplan check, and the early sign-off on the placed
-database; 13 minutes on a clean clone). Other targets:
+database; 14 minutes on a clean clone). Other targets:
 
 | Target | Does |
 |---|---|
@@ -93,8 +96,12 @@ database; 13 minutes on a clean clone). Other targets:
 | `make gds` | the routed database and GDS in build/tfe/ |
 | `make signoff` | rebuilds to GDS from an empty build, runs the sign-off command and the project's own checks on the frozen level, and beside it the ECO with its own sign-off |
 | `make eco` | the kit update ECO on the frozen routed database, with its banned-cell and netlist name checks |
+| `make eco-scripts` | the project's own clock report, utilisation check and scan shift simulation on the ECO database |
 | `make handoff`, `make handoff-eco` | hand-off views (GDS, LEF abstract, Liberty and SPEF per corner, netlist, SDC, pin order) in build/tfe/handoff and build/tfe_eco/handoff |
 | `tests/four_state/run.sh` | the four-state Icarus run from reset |
 
 build/ is a link to a folder outside the checkout, made by hand, so that a
-clean checkout starts empty.
+clean checkout starts empty. `make signoff` takes about three and a half
+hours on 8 threads and up to 30 GB of memory while the two sign-off runs go
+side by side. A third sign-off run beside them ran out of memory in run
+signoff-3.
