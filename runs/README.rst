@@ -31,6 +31,7 @@ ci-5        27b233d     ``.ci/run`` on a clean clone, empty HOME      passes in 
 ir-1        946d3c6     ``signoff run --only power,ir`` on route-2    0.056% drop fed at the TopMetal2
                                                                       crossings (2,212 feed points)
 ci-6        f4b9288     ``.ci/run`` on a clean clone, empty HOME      passes in 13 min 40 s, mutants included
+ci-7        67cf523     ``.ci/run`` on a clean clone, empty HOME      passes in 14 min 24 s, mutants included
 ==========  ==========  ============================================  ======================================
 
 Records:
