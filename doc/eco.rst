@@ -208,42 +208,35 @@ Sign-off, all other      Every check of the frozen design, on the same
 Status
 ==============================================================================
 
-The ECO stage has been run on the routed database of the first routing run,
-before that run's antenna repair, and not yet on ``build/tfe/final.odb``.
-The figures of the stage are listed below. Setup and hold are the worst
-slacks over both corners of one session, in ns, with TNS in brackets.
+The ECO was last run on the frozen database of run signoff-3 (commit
+5313bf5), as part of ``make signoff``. Its figures are listed below. Setup
+and hold are the worst slacks over both corners of one session, in ns.
 
 =========================== ==================== ================ ==============
 Stage                       Parasitics           Setup            Hold
 =========================== ==================== ================ ==============
-Routed, installed rules     extraction           -0.377 (-10.9)   -0.050 (-0.6)
-Routed, late rules          extraction           -1.085 (-101.1)  -0.056 (-0.7)
-Swapped and legalised       placement estimate   -0.195 (-0.4)    -0.389 (-56.7)
-Repaired                    placement estimate   +0.069 (0)       +0.049 (0)
-Globally routed             global route         -0.767           -0.243
+Routed, late rules          extraction           +0.997           -0.411
+Swapped and legalised       placement estimate   +0.158           -0.242
+Repaired                    placement estimate   +0.158           +0.048
+Globally routed             global route         -0.691           -0.206
 =========================== ==================== ================ ==============
 
-The swap changed 45,195 instances and remapped 288, and legalisation moved
-23,229 cells by at most 37.3 um. Repair added 18 buffers for slew and
-capacitance, 10 for setup and 670 for hold. Utilization rose from 52% to 54%.
-Detailed routing ended with no violation after four passes. One round of
-antenna repair left 8 of 175 nets, so ``final.odb`` was not written. A second
-round, run alone on that database, left no antenna and no router violation,
-and the stage now repairs up to three times.
+The swap changed 45,144 instances and remapped 352, and legalisation moved
+23,081 cells by at most 59.2 um. Detailed routing and both rounds of the
+final repair ended with no router or antenna violation, and the banned-cell
+check found none of the 45,496 banned instances of the frozen database left.
 
-Sign-off's slack check, with the late rules, is listed below for the routed
-database before and after the ECO.
+The ECO's sign-off run beside the frozen level's was stopped by the
+out-of-memory killer. A second run on the same database, alone (run
+eco-8), passed 24 checks: slack in both modes at every corner under the late
+rules (setup +0.151 ns, hold +0.051 ns), electrical, clocks with port skew,
+frozen with 765 excepted registers, equivalence, LVS, routing, IR and power
+among them. Its DRC, gate and RTL simulation and mutant runs had not ended
+when these figures were taken, so the ECO has no sign-off verdict yet.
 
-=================== ================================ ============================
-Check               Before                           After
-=================== ================================ ============================
-Setup, slow         -1.084 ns, 233 endpoints         -0.052 ns, 1 endpoint
-Hold, slow          met                              -0.031 ns, 1 endpoint
-Hold, fast          -0.016 ns, 4 endpoints           -0.017 ns, 2 endpoints
-=================== ================================ ============================
-
-The frozen and equivalence checks could not read that routing run's netlist,
-start and ECO alike, because an instance and a net there share the name
-``gated_clock_delay36189``. A trial of the same stage on the clock-tree
-database, stopped after repair, passed sign-off's frozen check (all seven
-items) and equiv.
+The project's clock report on the ECO database misses the skew target under
+the late rules (0.630 ns against 0.6 ns, latest
+``u_tunnel.u_ingress.in_keep[1]`` at 2.810 ns). The ECO keeps the frozen
+clock tree, whose skew is 0.518 ns with the installed rules, and the 12%
+more wire capacitance falls mostly on the tunnel ingress subtree, whose nets
+are routed round the parity SRAM.

@@ -111,7 +111,11 @@ in, because route-10's sign-off ran beside it. By then it had passed 20
 checks, slack (both modes, every corner, late rules), electrical, clocks
 (port skew included), frozen (with 765 excepted registers), equivalence,
 power and macros among them. DRC, LVS, routing, IR, RTL and gate simulation
-and mutants had not reported.
+and mutants had not reported. A second run of the ECO's sign-off, alone on
+the same database (run eco-8, ``-j 3``), passed 24 checks, slack under the
+late rules among them (setup +0.151 ns slow, hold +0.051 ns fast), and LVS,
+routing and IR. Its DRC, gate and RTL simulation and mutants had not ended
+when this record was written.
 
 The project's clock report on the ECO database failed, with 0.630 ns of
 skew under the late rules (latest ``u_tunnel.u_ingress.in_keep[1]``

@@ -21,9 +21,11 @@ register output's capacitance limit by 0.7 fF. A full `make signoff` at
 f4b9288 or later, which would run the margin in both repair rounds, has not
 been run. The clock skew target is met by padding the early clock subtrees
 on the routed design (0.517 ns). On the ECO database of signoff-3 the sign-off run was stopped by the
-out-of-memory killer after it had passed 20 checks, slack, electrical,
-clocks and frozen among them, and the project's own clock report misses
-its skew target under the late rules (0.630 ns), as signoff/pending records. The table gives each target with
+out-of-memory killer. A second run alone (eco-8) passed 24 checks, slack,
+electrical, clocks, frozen, LVS and IR among them, and had not finished DRC,
+simulation and mutants when this table was written, so the ECO has no
+verdict yet. The project's own clock report misses its skew target on the
+ECO database under the late rules (0.630 ns), as signoff/pending records. The table gives each target with
 the latest measured figure, the run that produced it and the commit of the
 files that run used. Runs are described in [runs/](runs/), and
 runs/signoff.csv holds the figures that the sign-off command recorded for
@@ -54,8 +56,9 @@ route-10 and for the ECO.
 | Scan shift through every chain | all chains | 17 chains flush (16 x 657 or 658, 1 x 293) | route-10, f4b9288 |
 | Four-state run, no unknown control output | none | passes | tests/four_state, 8a0d256 |
 | After ECO: banned instances | 0 | 0 of 345,359 instances; the frozen database has 45,496 | signoff-3, 5313bf5 |
-| After ECO: setup, hold, port skew, electrical under the late rules | limits | pass (sign-off run stopped before DRC) | signoff-3, 5313bf5 |
-| After ECO: frozen ports, pins, outline, logic, clock tree | unchanged | passes | signoff-3, 5313bf5 |
+| After ECO: setup, hold, port skew, electrical under the late rules | limits | setup +0.151 ns, hold +0.051 ns, port skew and electrical pass | eco-8 on signoff-3, 5313bf5 |
+| After ECO: frozen ports, pins, outline, logic, clock tree | unchanged | passes | eco-8 on signoff-3, 5313bf5 |
+| After ECO: DRC, LVS | clean | LVS clean; DRC not finished | eco-8 on signoff-3, 5313bf5 |
 | After ECO: core clock skew (own script) | <= 0.6 ns | 0.630 ns: missed | signoff-3, 5313bf5 |
 
 ## Layout of the repository
