@@ -12,24 +12,27 @@ hardened flat in IHP SG13G2 as level `tfe` (top module `climate_tfe`) at
 ![Routed layout, run route-10](runs/layout.png)
 
 The frozen level is **signed off** on run route-10: the sign-off command
-ended SIGNOFF PASS on its database and GDS (commit f4b9288), every check
-run, DRC and LVS included. Route-10 is the database of run signoff-3, one
-`make signoff` from a clean checkout at 5313bf5, with one more round of the
-repair stage, which now also sizes up drivers within 5% of their
-capacitance limit. Signoff-3 itself passed 27 checks and missed one
-register output's capacitance limit by 0.7 fF. A full `make signoff` at
-f4b9288 or later, which would run the margin in both repair rounds, has not
-been run. The clock skew target is met by padding the early clock subtrees
-on the routed design (0.517 ns). On the ECO database of signoff-3 the sign-off run was stopped by the
-out-of-memory killer. A second run alone (eco-8) passed 24 checks, slack,
-electrical, clocks, frozen, LVS and IR among them, and had not finished DRC,
-simulation and mutants when this table was written, so the ECO has no
-verdict yet. The project's own clock report misses its skew target on the
-ECO database under the late rules (0.630 ns), as signoff/pending records. The table gives each target with
-the latest measured figure, the run that produced it and the commit of the
-files that run used. Runs are described in [runs/](runs/), and
-runs/signoff.csv holds the figures that the sign-off command recorded for
-route-10 and for the ECO.
+ended SIGNOFF PASS on its database and GDS (commit f4b9288), every check run,
+DRC and LVS included. Route-10 is the database of run signoff-3, one `make
+signoff` from a clean checkout at 5313bf5, with one more round of the repair
+stage, which now also sizes up drivers within 5% of their capacitance limit.
+Signoff-3 itself passed 27 checks and missed one register output's
+capacitance limit by 0.7 fF. A full `make signoff` at f4b9288 or later, which
+would run the margin in both repair rounds, has not been run. The clock skew
+target is met by padding the early clock subtrees on the routed design
+(0.517 ns).
+
+The ECO has no sign-off verdict yet. Its sign-off run in signoff-3 was
+stopped by the out-of-memory killer. A second run alone (eco-8) passed 24
+checks, slack, electrical, clocks, frozen, LVS and IR among them, and had
+not finished DRC, simulation and mutants when this table was written. The
+project's own clock report misses its skew target on the ECO database under
+the late rules (0.630 ns), as signoff/pending records.
+
+The table gives each target with the latest measured figure, the run that
+produced it and the commit of the files that run used. Runs are described in
+[runs/](runs/). runs/signoff.csv holds the figures that the sign-off command
+recorded for route-10, and for the ECO of run signoff-2.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
