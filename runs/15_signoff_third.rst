@@ -114,8 +114,9 @@ power and macros among them. DRC, LVS, routing, IR, RTL and gate simulation
 and mutants had not reported. A second run of the ECO's sign-off, alone on
 the same database (run eco-8, ``-j 3``), passed 24 checks, slack under the
 late rules among them (setup +0.151 ns slow, hold +0.051 ns fast), and LVS,
-routing and IR. Its DRC, gate and RTL simulation and mutants had not ended
-when this record was written.
+routing and IR, then DRC in 4,864 s and mutants, and ended::
+
+    SIGNOFF PASS tfe_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
 The project's clock report on the ECO database failed, with 0.630 ns of
 skew under the late rules (latest ``u_tunnel.u_ingress.in_keep[1]``

@@ -23,4 +23,4 @@ route-8,2026-12-23,072bea8,final,0.096,0.000,-0.054,0,0,,signoff-2's routing; cl
 route-9,2026-12-23,5313bf5,final,0.231,0.000,0.033,0,0,,signoff-2's routing; SRAM clock band and SRAM hold uncertainty; 20 pad buffers; own skew 0.438 ns; 0 electrical
 signoff-3,2026-12-23,5313bf5,signoff,0.169,,0.045,0,0,1297940,make signoff from a clean checkout; 27 checks pass incl drc lvs slack clocks; one register output 300.7 fF over 300 fF; own skew 0.518 ns; ECO sign-off killed by out-of-memory
 route-10,2026-12-23,f4b9288,signoff,0.164,,0.052,0,0,1298034,third repair round on signoff-3's database with the 5% driver load margin; SIGNOFF PASS; own skew 0.517 ns
-eco-8,2026-12-23,5313bf5,signoff,0.151,,0.051,0,,,sign-off of signoff-3's ECO database run alone; 24 checks pass incl slack electrical clocks frozen lvs ir; drc simulation mutants not ended when recorded
+eco-8,2026-12-23,5313bf5,signoff,0.151,,0.051,0,,,sign-off of signoff-3's ECO database run alone; SIGNOFF PASS; 29 checks pass incl drc lvs frozen slack under the late rules

@@ -22,17 +22,18 @@ would run the margin in both repair rounds, has not been run. The clock skew
 target is met by padding the early clock subtrees on the routed design
 (0.517 ns).
 
-The ECO has no sign-off verdict yet. Its sign-off run in signoff-3 was
-stopped by the out-of-memory killer. A second run alone (eco-8) passed 24
-checks, slack, electrical, clocks, frozen, LVS and IR among them, and had
-not finished DRC, simulation and mutants when this table was written. The
-project's own clock report misses its skew target on the ECO database under
-the late rules (0.630 ns), as signoff/pending records.
+The kit update ECO is **signed off** as well: its sign-off run on the ECO
+database of signoff-3, run alone (eco-8), ended SIGNOFF PASS with every
+check, DRC, LVS, frozen and slack under the late rules included. Its first
+sign-off run, beside the frozen level's in signoff-3, had been stopped by the
+out-of-memory killer. The project's own clock report misses its skew target
+on the ECO database under the late rules (0.630 ns), as signoff/pending
+records.
 
 The table gives each target with the latest measured figure, the run that
 produced it and the commit of the files that run used. Runs are described in
 [runs/](runs/). runs/signoff.csv holds the figures that the sign-off command
-recorded for route-10, and for the ECO of run signoff-2.
+recorded for route-10 and eco-8.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -61,7 +62,7 @@ recorded for route-10, and for the ECO of run signoff-2.
 | After ECO: banned instances | 0 | 0 of 345,359 instances; the frozen database has 45,496 | signoff-3, 5313bf5 |
 | After ECO: setup, hold, port skew, electrical under the late rules | limits | setup +0.151 ns, hold +0.051 ns, port skew and electrical pass | eco-8 on signoff-3, 5313bf5 |
 | After ECO: frozen ports, pins, outline, logic, clock tree | unchanged | passes | eco-8 on signoff-3, 5313bf5 |
-| After ECO: DRC, LVS | clean | LVS clean; DRC not finished | eco-8 on signoff-3, 5313bf5 |
+| After ECO: DRC, LVS | clean | clean; SIGNOFF PASS | eco-8 on signoff-3, 5313bf5 |
 | After ECO: core clock skew (own script) | <= 0.6 ns | 0.630 ns: missed | signoff-3, 5313bf5 |
 
 ## Layout of the repository
