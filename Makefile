@@ -123,8 +123,8 @@ check-floorplan-fails: $(B)/4_gpl.odb
 SIGNOFF      := signoff run signoff/tfe.toml -j 6
 SIGNOFF_OUT  := build/signoff
 
-.PHONY: ci ci-function ci-early model bench
-ci: ci-function ci-flow ci-early
+.PHONY: ci ci-function ci-early model bench four-state four-state-fail
+ci: ci-function four-state four-state-fail ci-flow ci-early
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
@@ -134,6 +134,24 @@ bench:
 
 ci-early: $(B)/4_gpl.odb
 	$(SIGNOFF) --early $(B)/4_gpl.odb --out $(SIGNOFF_OUT)/ci-early
+
+# Four-state run from reset in Icarus, and its rejection of an output
+# register without reset (tests/cases)
+FOUR_STATE := build/four_state
+
+four-state:
+	tests/four_state/run.sh rtl $(FOUR_STATE)/rtl
+
+four-state-fail:
+	rm -rf $(FOUR_STATE)/bad_rtl $(FOUR_STATE)/bad
+	mkdir -p $(FOUR_STATE)
+	cp -r rtl $(FOUR_STATE)/bad_rtl
+	sed -i -f tests/cases/bad_four_state.sed $(FOUR_STATE)/bad_rtl/tfe_tunnel_stream_out.sv
+	! cmp -s rtl/tfe_tunnel_stream_out.sv $(FOUR_STATE)/bad_rtl/tfe_tunnel_stream_out.sv
+	! tests/four_state/run.sh $(FOUR_STATE)/bad_rtl $(FOUR_STATE)/bad > $(FOUR_STATE)/bad.log 2>&1
+	grep -q "^FOUR-STATE FAIL" $(FOUR_STATE)/bad.log
+	grep -q "^XCHECK unknown" $(FOUR_STATE)/bad/sim.log
+	@echo "four-state-fail: an output register without reset was rejected"
 
 # Murphi models of the slot protocol, outside CI (needs rumur)
 model:

@@ -173,7 +173,7 @@ signoff:
 signoff-frozen: $(B)/final.gds
 	status=0; \
 	signoff run signoff/tfe.toml -j 6 --record || status=1; \
-	$(MAKE) -k signoff-scripts signoff-scripts-fail handoff handoff-fails || status=1; \
+	$(MAKE) -k signoff-scripts signoff-scripts-fail four-state four-state-fail handoff handoff-fails || status=1; \
 	exit $$status
 
 signoff-eco: $(B)/final.gds
