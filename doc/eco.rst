@@ -237,28 +237,36 @@ Sign-off, all other      Every check of the frozen design, on the same
 Status
 ==============================================================================
 
-The ECO was last run on the frozen database of run signoff-4, as part of
-``make signoff`` with the ECO scripts of commit 0a04335. Its figures are
-listed below. Setup and hold are the worst slacks over both corners of one
-session, in ns.
+The ECO was last run on the frozen database of run signoff-5, as part of
+``make signoff`` at commit 853ae2f. Its figures are listed below. Setup and
+hold are the worst slacks over both corners of one flow session, in ns,
+except in the last row, which gives the sign-off command's figures.
 
 =========================== ==================== ================ ==============
 Stage                       Parasitics           Setup            Hold
 =========================== ==================== ================ ==============
-Routed, late rules          extraction           +0.997           -0.411
-Repaired                    placement estimate   +0.158           +0.048
-Globally routed             global route         -0.687           -0.206
-Final, two repair rounds    extraction           +0.146           +0.050
+Routed, late rules          extraction           +0.938           -0.490
+Repaired                    placement estimate   +0.158           +0.050
+Globally routed             global route         -0.646           -0.077
+First repair round          extraction           +0.208           +0.050
+Second repair round         extraction           -0.103           +0.051
+Sign-off, late rules        extraction           +0.207           +0.051
 =========================== ==================== ================ ==============
 
-The swap changed 45,140 instances and remapped 352, and legalisation moved
-23,088 cells, the three tree buffers of section 4.1 by up to 383 um and the
-rest by at most 59.2 um. Detailed routing and both rounds of the final
-repair ended with no router or antenna violation, and the banned-cell check
-found none of the 45,492 banned instances of the frozen database left.
+The -0.103 ns of the second round is a path from ``scan_en`` to a ring
+register's scan enable, which the flow times with the functional budgets
+because it leaves ``scan_en`` free for hold repair. Sign-off holds
+``scan_en`` at 0 in the func mode and times it at 20 MHz in the shift mode,
+and passes both (run record 18).
 
-The ECO's sign-off run ended SIGNOFF PASS with 29 checks, among them slack
-in both modes at every corner under the late rules, electrical, clocks with
-port skew (0.163 ns), frozen with 272 except names, equivalence, DRC and
-LVS. The project's clock report on the ECO database passed under the late
-rules, with 0.414 ns of skew and the latest sink at 2.616 ns.
+The swap changed 45,142 instances and remapped 352, and legalisation moved
+23,151 cells by at most 59.2 um. The move of section 4.1 then took the three
+tree buffers up to 383 um. Detailed routing and both rounds of the final
+repair ended with no router or antenna violation, and the banned-cell check
+found none of the 45,494 banned instances of the frozen database left.
+
+The ECO's sign-off run ended SIGNOFF PASS with 30 checks, among them lock,
+slack in both modes at every corner under the late rules, electrical,
+clocks with port skew (0.221 ns), frozen with 272 except names, equivalence,
+DRC and LVS. The project's clock report on the ECO database passed under
+the late rules, with 0.406 ns of skew and the latest sink at 2.689 ns.

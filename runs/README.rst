@@ -35,6 +35,8 @@ ci-7        67cf523     ``.ci/run`` on a clean clone, empty HOME      passes in 
 lock-1      fb8654d     ``signoff run --only lock``, both levels      passes
 ci-8        fb8654d     ``.ci/run`` on a clean clone, empty HOME      passes in 13 min 29 s, mutants included
 ci-9        851cdc1     ``.ci/run`` on a clean clone, empty HOME      passes in 10 min 56 s, mutants included
+four-1      e5cd1c9     ``make four-state four-state-fail``           passes, and the copy of the RTL without
+                                                                      the stream output reset is rejected
 ==========  ==========  ============================================  ======================================
 
 Records:
@@ -63,6 +65,9 @@ Records:
   trials, and the move of tree buffers placed across the parity SRAM.
 * ``17_signoff_fourth.rst``: ``make signoff`` from a clean checkout with both
   levels at SIGNOFF PASS (signoff-4).
+* ``18_signoff_fifth.rst``: ``make signoff`` in the project's checkout with
+  the lock compared, both levels at SIGNOFF PASS, and the repeatability of
+  the flow (signoff-5).
 
 ``layout.png`` is written by ``scripts/layout_image.py`` (``make
-layout-image``) from the GDS of run signoff-4.
+layout-image``) from the GDS of run signoff-5.

@@ -30,3 +30,5 @@ eco-11,2026-12-23,5313bf5,eco,,,,,0,,trial on signoff-3's routed ECO database: r
 eco-12,2026-12-23,5313bf5,eco,,,,,0,,trial on signoff-3's routed ECO database: three tree buffers moved across the parity SRAM to their loads; own skew 0.419 ns; adopted in eco/eco.tcl at 0a04335
 signoff-4,2026-12-23,674d128,signoff,0.163,,0.045,0,0,1297944,make signoff from a clean checkout; SIGNOFF PASS 28 checks; own skew 0.518 ns; 0 electrical; frozen inputs identical at 0a04335
 signoff-4-eco,2026-12-23,0a04335,signoff,0.146,,0.050,0,0,1440947,ECO in the same make signoff with the tree buffer moves; SIGNOFF PASS 29 checks under the late rules; own skew 0.414 ns; 0 banned instances
+signoff-5,2026-12-23,853ae2f,signoff,0.050,,0.023,0,0,1300263,make signoff in the project's checkout; SIGNOFF PASS 29 checks incl lock; own skew 0.475 ns; diverges from signoff-4 after one mirrored flop in CTS
+signoff-5-eco,2026-12-23,853ae2f,signoff,0.207,,0.051,0,0,1442735,ECO in the same make signoff; SIGNOFF PASS 30 checks incl lock under the late rules; own skew 0.406 ns; 0 banned instances
