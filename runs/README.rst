@@ -37,6 +37,8 @@ ci-8        fb8654d     ``.ci/run`` on a clean clone, empty HOME      passes in 
 ci-9        851cdc1     ``.ci/run`` on a clean clone, empty HOME      passes in 10 min 56 s, mutants included
 four-1      e5cd1c9     ``make four-state four-state-fail``           passes, and the copy of the RTL without
                                                                       the stream output reset is rejected
+ci-10       e5cd1c9     ``.ci/run`` on a clean clone, empty HOME      passes in 12 min 48 s, mutants and the
+                                                                      four-state run included
 ==========  ==========  ============================================  ======================================
 
 Records:

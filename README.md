@@ -117,8 +117,8 @@ views from `$FLOW_HOME/platforms/ihp-sg13g2`; run-time copies go under build/.
 The test command, which CI runs, is `.ci/run` (it calls `make ci`: the
 function checks of `signoff run` with coverage and mutants, the flow through
 global placement with its floorplan check, the four-state run with its bad
-case, and the early sign-off on the placed database; 14 minutes on a clean
-clone). Other targets:
+case, and the early sign-off on the placed database; 13 minutes on a clean
+clone in run ci-10). Other targets:
 
 | Target | Does |
 |---|---|
