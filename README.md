@@ -74,8 +74,9 @@ recorded in signoff-5.
 Every target of the table is met at both levels, and signoff/pending has no
 rows. These weaknesses remain:
 
-- The bench misses four of the 30 mutants over all modules and four of the
-  20 in control logic. Each survivor and why no port shows it is listed in
+- The bench catches 26 of the 30 mutants over all modules and 16 of the 20
+  in control logic, where the sign-off command proved the other four
+  equivalent. The survivors, and why no port shows them, are listed in
   runs/04_mutants.rst.
 - The flow does not rebuild the same database twice (section 3 of run
   record 18), and the frozen setup margin of signoff-5 is 0.050 ns.
