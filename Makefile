@@ -48,7 +48,7 @@ $(STAMPS)/synth: $(SRAM_SLOW_LIBS) FORCE
 
 $(STAMPS)/floorplan: $(B)/1_synth.v $(SRAM_SLOW_LIBS) $(SRAM_FAST_LIBS) FORCE
 	@$(STAMP) $@ --files $< flow/floorplan.tcl $(PLACE_FILES) $(SDC_FILE) \
-	  --vars $(PLACE_VARS) CORE_UTILIZATION CORE_ASPECT GROWTH_ALLOWANCE CORE_MARGIN_X CORE_MARGIN_Y \
+	  --vars $(PLACE_VARS) DIE_AREA CORE_AREA GROWTH_ALLOWANCE \
 	  MACRO_SPACING MACRO_HALO NORTH_BAND MIN_SOUTH_BAND PLACE_SITE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
 	  PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL TRACK_PITCH_X TRACK_PITCH_Y
 
@@ -102,19 +102,33 @@ CHECK_ODB ?= $(B)/4_gpl.odb
 
 check-floorplan: $(CHECK_ODB)
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
-	  --odb $(CHECK_ODB) --settings flow/settings.mk > $(B)/reports/check_floorplan.txt; \
+	  --odb $(CHECK_ODB) --settings flow/settings.mk --floorplan-report $(B)/reports/floorplan.txt \
+	  > $(B)/reports/check_floorplan.txt; \
 	  status=$$?; cat $(B)/reports/check_floorplan.txt; exit $$status
 
 # The check must reject a design broken in known ways (tests/cases)
 BAD_ODB := $(B)/check_bad.odb
+BAD_FLOORPLAN := $(B)/bad_floorplan
 
 check-floorplan-fails: $(B)/4_gpl.odb
 	GOOD_ODB=$(B)/4_gpl.odb BAD_ODB=$(BAD_ODB) $(OPENROAD) tests/cases/bad_floorplan.tcl > $(LOGS)/check_bad.log 2>&1
 	! openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
-	  --odb $(BAD_ODB) --settings tests/cases/bad_settings.mk > $(B)/reports/check_bad.txt 2>&1
+	  --odb $(BAD_ODB) --settings tests/cases/bad_settings.mk --floorplan-report $(B)/reports/floorplan.txt \
+	  > $(B)/reports/check_bad.txt 2>&1
 	cat $(B)/reports/check_bad.txt
 	for item in "setting PLACE_DENSITY" "setting layers" "orientation u_guard1" "keep-out u_boot3" "pins u_guard0" "pin sides" "scan chain count" "scan chains stitched"; do \
 	  grep -q "^FAIL  $$item" $(B)/reports/check_bad.txt || { echo "check-floorplan-fails: $$item was not caught"; exit 1; }; \
+	done
+	rm -rf $(BAD_FLOORPLAN)
+	mkdir -p $(BAD_FLOORPLAN)
+	ln -s $(abspath $(B)/1_synth.v) $(BAD_FLOORPLAN)/1_synth.v
+	. tests/cases/bad_outline.sh && BUILD_DIR=$(BAD_FLOORPLAN) $(OPENROAD) flow/floorplan.tcl > $(BAD_FLOORPLAN)/floorplan.log 2>&1
+	! openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
+	  --odb $(BAD_FLOORPLAN)/2_floorplan.odb --settings flow/settings.mk \
+	  --floorplan-report $(BAD_FLOORPLAN)/reports/floorplan.txt > $(BAD_FLOORPLAN)/check.txt 2>&1
+	grep "^FAIL  " $(BAD_FLOORPLAN)/check.txt
+	for item in "outline DIE_AREA" "outline CORE_AREA" "utilisation planned"; do \
+	  grep -q "^FAIL  $$item" $(BAD_FLOORPLAN)/check.txt || { echo "check-floorplan-fails: $$item was not caught"; exit 1; }; \
 	done
 
 # ----------------------------------------------------------------------------

@@ -33,6 +33,12 @@ export GRT_ADJUST_METAL1      := 0.65
 export GRT_ADJUST_METAL2      := 0.65
 export GRT_ADJUST_METAL3      := 0.5
 export GRT_ADJUST_UPPER       := 0.15
+# Slack margins of the repair rounds on the extracted design, in ns. The
+# reroute after each round took up to 0.04 ns of slack in run signoff-5 and
+# a rebuild moved it by 0.11 ns, so the rounds aim above the flow's targets
+# of 0.10 ns setup and 0.05 ns hold at sign-off.
+export ROUTE_SETUP_MARGIN     := 0.2
+export ROUTE_HOLD_MARGIN      := 0.1
 # Slew and capacitance margin of the repair on global-route estimates, in %
 export REPAIR_MARGIN          := 35
 export MACRO_OUTPUT_BUFFER    := sg13g2_buf_2
@@ -86,7 +92,7 @@ $(STAMPS)/route: $(B)/7_grt.odb FORCE
 $(STAMPS)/repair: $(B)/8_route.odb FORCE
 	@$(STAMP) $@ --files $< flow/route_extract.tcl flow/route_repair.tcl flow/extract.tcl flow/clock_pad.tcl $(PLACE_FILES) $(SDC_FILE) \
 	  $(PLATFORM_DIR)/IHP_rcx_patterns.rules \
-	  --vars $(PLACE_VARS) PLACE_DONT_USE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT \
+	  --vars $(PLACE_VARS) PLACE_DONT_USE ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN TNS_END_PERCENT \
 	  CTS_MIN_LAYER $(ROUTE_VARS) FILL_CELLS DRT_END_ITERATION
 
 $(STAMPS)/gds: $(B)/final.def FORCE

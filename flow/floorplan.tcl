@@ -52,30 +52,33 @@ foreach inst [$block getInsts] {
 }
 
 set planned_cells [expr {($cell_area + $scan_area) * (1.0 + $::env(GROWTH_ALLOWANCE))}]
-set core_target   [expr {($planned_cells + $macro_area) / $::env(CORE_UTILIZATION)}]
 
-# Width and height on the site and row grid, 3:2
+# Frozen outline from the settings, on the site and row grid
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} {
     break
   }
 }
-set site_w    [expr {[$site getWidth] / double($dbu)}]
-set row_h     [expr {[$site getHeight] / double($dbu)}]
-set aspect    $::env(CORE_ASPECT)
-set core_h    [expr {round(sqrt($core_target / $aspect) / $row_h) * $row_h}]
-set core_w    [expr {round($core_h * $aspect / $site_w) * $site_w}]
-set margin_x  $::env(CORE_MARGIN_X)
-set margin_y  $::env(CORE_MARGIN_Y)
-set core_x0   $margin_x
-set core_y0   $margin_y
-set core_x1   [expr {$core_x0 + $core_w}]
-set core_y1   [expr {$core_y0 + $core_h}]
+set site_w [expr {[$site getWidth] / double($dbu)}]
+set row_h  [expr {[$site getHeight] / double($dbu)}]
+lassign $::env(DIE_AREA)  die_x0 die_y0 die_x1 die_y1
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set core_w [expr {$core_x1 - $core_x0}]
+set core_h [expr {$core_y1 - $core_y0}]
+foreach {name value step} [list "core width" $core_w $site_w "core height" $core_h $row_h] {
+  if {abs($value / $step - round($value / $step)) > 1e-6} {
+    error [format "floorplan: %s of %.3f um is off the %.2f um grid" $name $value $step]
+  }
+}
+if {$core_x0 < $die_x0 || $core_y0 < $die_y0 || $core_x1 > $die_x1 || $core_y1 > $die_y1} {
+  error "floorplan: core $::env(CORE_AREA) is not inside the die $::env(DIE_AREA)"
+}
+set planned_utilisation [expr {100.0 * ($planned_cells + $macro_area) / ($core_w * $core_h)}]
 
 initialize_floorplan \
-  -die_area  [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
-  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
+  -die_area  $::env(DIE_AREA) \
+  -core_area $::env(CORE_AREA) \
   -site $::env(PLACE_SITE)
 
 # ----------------------------------------------------------------------------
@@ -213,7 +216,8 @@ puts $report [format "%-28s %12d" "flops" $flops]
 puts $report [format "%-28s %12.0f um2" "cells planned" $planned_cells]
 puts $report [format "%-28s %12.0f um2" "macro area" $macro_area]
 puts $report [format "%-28s %12.2f x %.2f um" "core" $core_w $core_h]
-puts $report [format "%-28s %12.2f x %.2f um" "die" [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]]
+puts $report [format "%-28s %12.2f x %.2f um" "die" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
+puts $report [format "%-28s %12.2f %%" "planned utilisation" $planned_utilisation]
 puts $report [format "%-28s %12.1f um" "north band" $north_band]
 puts $report [format "%-28s %12.1f um" "south band" $south_band]
 close $report

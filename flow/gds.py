@@ -86,7 +86,11 @@ def main():
             copied += 1
     print(f"gds: {copied} pin shapes copied to the drawing datatype")
 
-    streamed.write(args.out)
+    # No time stamps, so that a rebuild streams the same bytes
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    streamed.write(args.out, options)
     print(f"gds: {args.out} written, {sum(1 for _ in streamed.each_cell())} cells")
     return 1 if errors else 0
 

@@ -121,7 +121,7 @@ if {[info exists ::env(CLOCK_PAD)] && $::env(CLOCK_PAD)} {
 }
 
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 
 # Hold at the SRAM inputs is repaired against a larger uncertainty at the
 # SRAM clock pins. Each round routes every SRAM net afresh, which took up to
@@ -133,7 +133,7 @@ foreach inst [$block getInsts] {
   }
 }
 set_clock_uncertainty -hold $::env(MACRO_HOLD_UNCERTAINTY) [get_pins $macro_clock_pins]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 unset_clock_uncertainty -hold [get_pins $macro_clock_pins]
 
 # Drivers still over a capacitance or slew limit on the extracted parasitics

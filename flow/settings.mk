@@ -38,12 +38,14 @@ export TIE_LO                 := sg13g2_tielo L_LO
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# Frozen outline, first derived at 52% from the synthesised area with scan
+# and growth, 3:2, on the site and row grid
+export DIE_AREA               := 0 0 3354.24 2245.32
+export CORE_AREA              := 10.08 11.34 3344.16 2233.98
 export CORE_UTILIZATION       := 0.52
 export CORE_ASPECT            := 1.5
 # Scan is added exactly from the flop count; this covers the tree and repair
 export GROWTH_ALLOWANCE       := 0.15
-export CORE_MARGIN_X          := 10.08
-export CORE_MARGIN_Y          := 11.34
 export MACRO_SPACING          := 60
 export MACRO_HALO             := 10
 export NORTH_BAND             := 360

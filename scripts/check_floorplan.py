@@ -10,7 +10,8 @@ import sys
 
 import odb
 
-UTILIZATION_TOLERANCE = 3.0
+PLANNED_TOLERANCE = 1.0
+PLACED_TOLERANCE = 3.0
 ASPECT_TOLERANCE = 0.005
 CORNER_REACH_UM = 100.0
 ROUTING_LAYERS = ("Metal1", "Metal5")
@@ -90,11 +91,50 @@ def check_settings(results, settings):
 # ----------------------------------------------------------------------------
 # Outline and utilisation
 # ----------------------------------------------------------------------------
-def check_outline(results, block):
+def read_floorplan_report(path):
+    """Cell and macro areas that the floorplan stage planned, in um2."""
+    found = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^(cells planned|macro area|planned utilisation)\s+([\d.]+)\s+(um2|%)\s*$", line)
+            if match:
+                found[match.group(1)] = float(match.group(2))
+    missing = {"cells planned", "macro area", "planned utilisation"} - set(found)
+    if missing:
+        raise ValueError(f"{path} has no line for {', '.join(sorted(missing))}")
+    return found
+
+
+def corners(text):
+    values = [float(value) for value in text.split()]
+    if len(values) != 4:
+        raise ValueError(f"'{text}' is not four corners")
+    return values
+
+
+def check_outline(results, block, settings, report):
+    dbu = block.getDbUnitsPerMicron()
+    for name, box in (("DIE_AREA", block.getDieArea()), ("CORE_AREA", block.getCoreArea())):
+        built = [um(block, value) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax())]
+        if name not in settings:
+            results.check(f"outline {name}", False, "missing from the flow settings")
+            continue
+        planned = corners(settings[name])
+        results.check(f"outline {name}", all(abs(a - b) < 0.5 / dbu for a, b in zip(built, planned)),
+                      f"built {' '.join(f'{value:.2f}' for value in built)}, settings {settings[name]}")
+
     core = block.getCoreArea()
     aspect = core.dx() / core.dy()
     results.check("aspect", abs(aspect / TARGETS["CORE_ASPECT"] - 1) <= ASPECT_TOLERANCE,
                   f"core {um(block, core.dx()):.2f} x {um(block, core.dy()):.2f} um, {aspect:.4f} against 1.5")
+
+    core_um2 = core.dx() * core.dy() / dbu ** 2
+    planned = 100.0 * (report["cells planned"] + report["macro area"]) / core_um2
+    target = 100 * TARGETS["CORE_UTILIZATION"]
+    results.check("utilisation planned", abs(planned - target) <= PLANNED_TOLERANCE
+                  and abs(planned - report["planned utilisation"]) < 0.01,
+                  f"{planned:.2f}% (cells {report['cells planned']:.0f} um2 planned and SRAMs over the core,"
+                  f" {report['planned utilisation']:.2f}% reported), target {target:g} +/- {PLANNED_TOLERANCE:g}")
 
     cells = macros = 0.0
     unplaced = 0
@@ -113,9 +153,9 @@ def check_outline(results, block):
     core_area = core.dx() * core.dy()
     utilization = 100.0 * (cells + macros) / core_area
     results.check("placed", unplaced == 0, f"{unplaced} instances unplaced")
-    results.check("utilisation", abs(utilization - 100 * TARGETS["CORE_UTILIZATION"]) <= UTILIZATION_TOLERANCE,
-                  f"{utilization:.1f}% (cells {cells / block.getDbUnitsPerMicron() ** 2:.0f} um2"
-                  f" and SRAMs over the core), target 52 +/- {UTILIZATION_TOLERANCE:g}")
+    results.check("utilisation placed", abs(utilization - target) <= PLACED_TOLERANCE,
+                  f"{utilization:.1f}% (cells {cells / dbu ** 2:.0f} um2 and SRAMs over the core),"
+                  f" target {target:g} +/- {PLACED_TOLERANCE:g}")
 
 
 # ----------------------------------------------------------------------------
@@ -346,6 +386,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--floorplan-report", required=True)
     args = parser.parse_args()
 
     results = Results()
@@ -362,7 +403,13 @@ def main():
     tech = db.getTech()
     spacing = float(settings.get("MACRO_SPACING", TARGETS["MACRO_SPACING"]))
 
-    for step in (lambda: check_outline(results, block),
+    try:
+        report = read_floorplan_report(args.floorplan_report)
+    except (OSError, ValueError) as error:
+        results.check("floorplan report", False, str(error))
+        report = None
+
+    for step in (lambda: check_outline(results, block, settings, report),
                  lambda: check_macros(results, block, max(spacing, TARGETS["MACRO_SPACING"])),
                  lambda: check_pins(results, block, tech),
                  lambda: check_layers(results, block, tech),
