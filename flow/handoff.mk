@@ -13,6 +13,10 @@ HANDOFF_SHIFT_SDC         := constraints/shift.sdc
 HANDOFF_CORNERS           := slow typical fast
 
 # The ECO views come from the ECO database, or from HANDOFF_ECO_SOURCE
+#
+# Views of a copied build: run make in a clone whose build link points at the
+# copy, with the default BUILD_DIR. The stage stamps hash the input paths, so
+# a BUILD_DIR or ECO_DIR given on the command line reruns every stage.
 HANDOFF_ECO_SOURCE        ?= $(ECO_DIR)
 HANDOFF_ECO_DIR           ?= $(HANDOFF_ECO_SOURCE)/handoff
 
