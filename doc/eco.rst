@@ -15,7 +15,14 @@ and raises wire capacitance, so the frozen routed database is carried through
 it by an ECO. The ECO is a script on that database. The RTL, the constraints
 and the frozen design's flow scripts are unchanged, so ``make`` still rebuilds
 the frozen database, and ``make eco`` then builds the ECO database from it.
-Outline, macros and pins stay where they are.
+The outline (die 3,354.24 x 2,245.32 um, core 3,334.08 x 2,222.64 um), the
+SRAMs and the pins stay where they are.
+
+The ECO changes the design in four ways. Every banned instance is swapped in
+place for the next allowed drive, every ``sg13g2_a221oi_1`` is remapped to
+two cells, three register clock tree buffers are moved across the parity SRAM
+to their loads, and the repair steps add buffers and hold cells from the
+allowed set. Each is described below, and `Changes`_ counts them.
 
 ==============================================================================
 Late kit
@@ -34,7 +41,8 @@ Lowest drive banned         In every logic family whose cells differ only in
 Delay cells                 Every delay cell but the largest,
                             ``sg13g2_dlygate4sd3_1``, is banned.
 Five-input AOI              ``sg13g2_a221oi_1`` is banned. It has no other
-                            drive and is remapped (section 3).
+                            drive and is remapped (see `Remap of the
+                            five-input AOI`_).
 Router layer RC             Every capacitance of the platform's ``setRC.tcl``
                             (Metal1 to Metal5 and the wire averages) is
                             multiplied by 1.12.
@@ -54,37 +62,51 @@ applies the kit's RC spread (1.12 at the slow corner, 0.88 at the fast corner)
 only to rules of that name, so the late design is judged at 1.12 times the
 frozen design's capacitance at every corner.
 
-The 26 banned cells are listed below with their replacements and the number
-of instances in the placed frozen design (72,476 instances, 45,381 of them
-banned). Cells with no instance are left out.
+The 26 banned cells are listed below with their replacements, the area of
+the banned cell and the growth of the swap, from the kit's LEF. The last
+column gives the instances swapped in the run named at its head. The swap
+step prints this count for every cell, and the banned-cell check of the
+frozen database lists the same counts. From run signoff-5 only the totals
+were kept, so its column shows a dash for each cell.
 
-=================== ======================= ========= ========== ===========
-Banned cell         Replacement             Instances Area (um2) Growth
-=================== ======================= ========= ========== ===========
-sg13g2_sdfrbpq_1    sg13g2_sdfrbpq_2        10,731    63.50      3%
-sg13g2_nand2_1      sg13g2_nand2_2          9,010     7.26       50%
-sg13g2_buf_1        sg13g2_buf_2            7,333     7.26       25%
-sg13g2_inv_1        sg13g2_inv_2            4,701     5.44       33%
-sg13g2_a21oi_1      sg13g2_a21oi_2          4,494     9.07       60%
-sg13g2_nor2_1       sg13g2_nor2_2           4,007     7.26       50%
-sg13g2_mux2_1       sg13g2_mux2_2           1,502     18.14      10%
-sg13g2_nor2b_1      sg13g2_nor2b_2          768       9.07       40%
-sg13g2_a21o_1       sg13g2_a21o_2           747       12.70      14%
-sg13g2_nand2b_1     sg13g2_nand2b_2         723       9.07       60%
-sg13g2_nor3_1       sg13g2_nor3_2           461       9.07       80%
-sg13g2_and2_1       sg13g2_and2_2           388       9.07       20%
-sg13g2_a221oi_1     remapped (section 3)    288       14.52      62%
-sg13g2_nor4_1       sg13g2_nor4_2           167       10.89      100%
-sg13g2_or2_1        sg13g2_or2_2            39        9.07       20%
-sg13g2_and4_1       sg13g2_and4_2           15        14.52      12%
-sg13g2_or3_1        sg13g2_or3_2            5         12.70      14%
-sg13g2_or4_1        sg13g2_or4_2            2         14.52      12%
-=================== ======================= ========= ========== ===========
+==================== ============================= ========== ====== ==========
+Banned cell          Replacement                   Area (um2) Growth signoff-5
+==================== ============================= ========== ====== ==========
+sg13g2_a21o_1        sg13g2_a21o_2                 12.70      14%    \-
+sg13g2_a21oi_1       sg13g2_a21oi_2                9.07       60%    \-
+sg13g2_a221oi_1      sg13g2_a22oi_1 and            14.52      62%    352
+                     sg13g2_nor2b_2 (remap)
+sg13g2_and2_1        sg13g2_and2_2                 9.07       20%    \-
+sg13g2_and3_1        sg13g2_and3_2                 12.70      0%     \-
+sg13g2_and4_1        sg13g2_and4_2                 14.52      12%    \-
+sg13g2_buf_1         sg13g2_buf_2                  7.26       25%    \-
+sg13g2_dfrbp_1       sg13g2_dfrbp_2                52.62      3%     \-
+sg13g2_dfrbpq_1      sg13g2_dfrbpq_2               48.99      4%     \-
+sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1          14.52      12%    \-
+sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1          14.52      12%    \-
+sg13g2_ebufn_2       sg13g2_ebufn_4                18.14      50%    \-
+sg13g2_einvn_2       sg13g2_einvn_4                16.33      44%    \-
+sg13g2_inv_1         sg13g2_inv_2                  5.44       33%    \-
+sg13g2_mux2_1        sg13g2_mux2_2                 18.14      10%    \-
+sg13g2_nand2_1       sg13g2_nand2_2                7.26       50%    \-
+sg13g2_nand2b_1      sg13g2_nand2b_2               9.07       60%    \-
+sg13g2_nor2_1        sg13g2_nor2_2                 7.26       50%    \-
+sg13g2_nor2b_1       sg13g2_nor2b_2                9.07       40%    \-
+sg13g2_nor3_1        sg13g2_nor3_2                 9.07       80%    \-
+sg13g2_nor4_1        sg13g2_nor4_2                 10.89      100%   \-
+sg13g2_or2_1         sg13g2_or2_2                  9.07       20%    \-
+sg13g2_or3_1         sg13g2_or3_2                  12.70      14%    \-
+sg13g2_or4_1         sg13g2_or4_2                  14.52      12%    \-
+sg13g2_sdfrbp_1      sg13g2_sdfrbp_2               68.95      5%     \-
+sg13g2_sdfrbpq_1     sg13g2_sdfrbpq_2              63.50      3%     \-
+All swapped cells                                                    45,142
+All banned cells                                                     45,494
+==================== ============================= ========== ====== ==========
 
-The other banned cells (``and3_1``, ``dfrbp_1``, ``dfrbpq_1``, ``ebufn_2``,
-``einvn_2``, ``sdfrbp_1``, ``dlygate4sd1_1``, ``dlygate4sd2_1``) are not used.
-The swaps add 132,400 um2 of standard-cell area (10.8%), which the placement
-density limit of 0.6 leaves room for.
+The placement density limit of 0.6 in the frozen design leaves room for the
+growth, since a bin at 0.6 can absorb an average growth of 67%. In run
+signoff-5 the standard-cell area grew by 11.0% through the swaps and the
+repair together.
 
 ==============================================================================
 Remap of the five-input AOI
@@ -110,11 +132,16 @@ sg13g2_nor2b_2    A        the original C1
 checks all 32 input rows, and requires that exactly one connection of the two
 cells matches. It then proves the same pair with a Yosys miter on the Liberty
 models. The new cells are named ``NAME_aoi`` and ``NAME_nor``, where NAME is
-the removed instance.
+the removed instance, and the first takes its place with the second to its
+right until legalisation settles both. The remap is the only logic change of
+the ECO.
 
 ==============================================================================
 ECO stage
 ==============================================================================
+
+Steps
+-----
 
 The ECO runs in three steps on ``build/tfe/final.odb``, each in its own
 OpenROAD session with the late router RC and every banned cell set dont_use,
@@ -133,20 +160,18 @@ two rounds       ``flow/route_repair.tcl``    ``final.odb``, ``final.def``,
 
 ``eco.tcl`` extracts the frozen design with the late rules (timing before),
 removes the fill, swaps every banned instance in place, remaps every
-``sg13g2_a221oi_1`` and legalises with the unchanged cells locked, so that
-only grown and new cells move. It then moves the register tree buffers that
-the tree builder placed across an SRAM from most of their loads (section 4.1).
-It repairs slew, capacitance, setup and hold on
-placement estimates with allowed cells (hold only with buffers and
-``sg13g2_dlygate4sd3_1``), destroys every signal wire and routes the whole
-design globally. ``eco_route.tcl`` places the fill and routes in detail, with
-up to three antenna rounds, each with the fill taken out so that the diodes
-find free sites. The final repair is the frozen flow's own repair stage, run
-with the late rules and the banned cells: the routed design is extracted in a
-session of its own, repaired on those parasitics, and only the changed nets
-are routed again. The rerouting leaves a few new misses, so a second round
-follows on a fresh extraction. ``final.odb`` is written only from a clean
-route.
+``sg13g2_a221oi_1`` and legalises. It then moves the register tree buffers
+that the tree builder placed across an SRAM from most of their loads (see
+`Tree buffers across an SRAM`_). It repairs slew, capacitance, setup and hold
+on placement estimates with allowed cells, destroys every signal wire and
+routes the whole design globally. ``eco_route.tcl`` places the fill and
+routes in detail, with up to three antenna rounds, each with the fill taken
+out so that the diodes find free sites. The final repair is the frozen flow's
+own repair stage, run with the late rules and the banned cells: the routed
+design is extracted in a session of its own, repaired on those parasitics,
+and only the changed nets are routed again. The rerouting leaves a few new
+misses, so a second round follows on a fresh extraction. ``final.odb`` is
+written only from a clean route.
 
 Every net is routed afresh in the second step, because the swap changes the
 pins of about 69,000 of the 73,000 nets. Where old wires were kept beside
@@ -157,8 +182,32 @@ step rewrote the wires, dropped the router's patches and made the router stop
 on wires it read as non-orthogonal (DRT-1010), so extraction always runs in a
 session that does not write the database.
 
+Placement
+---------
+
+Each legalisation in ``eco.tcl`` locks the cells whose master the ECO has
+not changed, so only the cells listed below move. Unlocked, the legaliser
+also flipped clock buffers to the row orientation, which the frozen clock
+tree check reports.
+
+=============================== ==============================================
+Cells that move                 Reason
+=============================== ==============================================
+Swapped cells                   The next drive is wider and must find free
+                                sites beside the old footprint.
+Remapped pairs                  Two cells replace one, the second placed to
+                                the right of the first.
+Moved tree buffers              Placed at the centroid of their loads across
+                                the SRAM, then legalised.
+Repair cells                    Buffers, resized cells and hold cells of the
+                                repair steps.
+=============================== ==============================================
+
+SRAMs, pins and the clock cells that the ECO does not move keep the frozen
+placement.
+
 Tree buffers across an SRAM
-==============================================================================
+---------------------------
 
 An SRAM blocks Metal1 to Metal4, and Metal5 runs horizontally, so a clock
 net whose driver and loads lie on opposite sides of an SRAM, within its
@@ -170,7 +219,8 @@ subtree behind them holds the latest sinks, and the frozen flow's clock
 padding brings the rest of the tree within the skew target of them. Under
 the late rules these long nets gain more delay than the rest of the tree,
 and the tunnel ingress registers arrived 0.26 ns later than in the frozen
-design (run record 16).
+design. The run record "Runs eco-9 to eco-12: ECO clock skew under the late
+rules" gives the cause and the four trials.
 
 ``eco.tcl`` walks the register tree from the deepest level up. A buffer is
 moved when more than half of its loads lie across an SRAM and the way round
@@ -179,8 +229,56 @@ the SRAM's nearer free end is longer than the direct way by more than
 of the SRAM's halo, and is legalised with the other cells of the start held
 in place. Because the deepest level goes first, a driver whose loads have
 all moved follows them, and only the single branch above it still goes
-round the SRAM. The moves are listed in
+round the SRAM. The moves are written to
 ``build/tfe_eco/reports/eco_clock_moves.txt``.
+
+The buffers that the step moved in runs eco-12 and signoff-4 are listed
+below. Signoff-5 moved three buffers, by up to 383 um.
+
+================================== ==========================================
+Buffer                             Loads and move
+================================== ==========================================
+``clkbuf_5_11_0_core_clk_regs``    6 of its 8 loads north of the parity
+                                   SRAM. In eco-12 moved from
+                                   (110.4, 1323.0) um, MX, to
+                                   (186.72, 1606.5) um, R0.
+``clkbuf_8_90__f_core_clk_regs``   south of the SRAM, with all 5 of its
+                                   loads north of it
+``clkbuf_8_91__f_core_clk_regs``   south of the SRAM, with 4 of its 5 loads
+                                   north of it
+================================== ==========================================
+
+Hold repair
+-----------
+
+Hold is repaired in ``eco.tcl`` on placement estimates and in both rounds of
+the final repair on extracted parasitics, with buffers and
+``sg13g2_dlygate4sd3_1`` only, since the late kit bans every smaller delay
+cell. In the final repair the SRAM inputs are repaired against a larger hold
+uncertainty at the SRAM clock pins, as in the frozen flow, because each round
+routes the SRAM nets again.
+
+==============================================================================
+Changes
+==============================================================================
+
+The changes that the ECO made in run signoff-5 (commit 853ae2f) are counted
+below. A dash marks a count that was not kept from that run.
+
+========================================== ===================================
+Change                                     signoff-5
+========================================== ===================================
+Banned instances in the frozen database    45,494
+Instances swapped to the next drive        45,142
+``sg13g2_a221oi_1`` remapped               352, into 704 cells
+Registers behind the remapped cells        765
+Cells moved by the first legalisation      23,151, by at most 59.2 um
+Register tree buffers moved                3, by up to 383 um
+Hold buffers and delay cells added         \-
+Banned instances left                      0 of 345,433 instances
+Standard-cell area                         +142,472 um2 (+11.0%), swaps and
+                                           repair together
+========================================== ===================================
 
 ==============================================================================
 Frozen design
@@ -198,20 +296,44 @@ pins          the same pin shapes
 pin_order     the same pins in the same order on each edge
 outline       the same die and core
 logic         the same logic up to sizes and buffers, except the registers
-              listed in ``except``
+              in the except list
 clock_tree    the same clock cells in the same places, driving the same sinks,
-              except the buffers that the ECO moves across an SRAM
+              except the buffers in the except list
 ============= ================================================================
 
-The comparison of logic follows the gate functions in front of each register,
+Placement is not among the kept items, since the swapped cells and the
+repair's cells are moved by legalisation (see `Placement`_).
+
+The except list holds two kinds of names, listed below with their reasons as
+the configuration states them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Exception
+     - Item
+     - Reason
+   * - Registers behind the remapped cells
+     - logic
+     - Each ``sg13g2_a221oi_1``, banned with no other drive, is remapped to
+       ``sg13g2_a22oi_1`` feeding ``sg13g2_nor2b_2``. These registers see
+       other gates of the same function, which the equivalence check proves.
+   * - Moved register tree buffers
+     - clock_tree
+     - Placed by the tree builder across an SRAM from most of their loads,
+       they are moved to those loads, since under the late rules their nets
+       round the SRAM put the tunnel ingress registers past the skew target.
+
+The logic comparison follows the gate functions in front of each register,
 so it reports the registers behind the remapped cells and not the cells
-themselves. These registers stand in the ``except`` list, a bus named whole
-where every bit changed. ``eco.tcl`` writes the list to
-``build/tfe_eco/reports/eco_frozen_except.txt``, ``eco/frozen_except.py``
-turns it into ``build/tfe_eco/frozen_except.toml``, and the configuration
-includes that file, so the list follows the frozen netlist. The moved tree
-buffers are appended to the same list. Placement is not kept,
-since the grown cells are moved by legalisation.
+themselves. ``eco.tcl`` writes the registers to
+``build/tfe_eco/reports/eco_frozen_except.txt``, a bus named whole where
+every bit changed, and appends the moved buffers. ``eco/frozen_except.py``
+turns the list into ``build/tfe_eco/frozen_except.toml`` and stops if a name
+appears twice, and the configuration includes that file, so the list follows
+the frozen netlist of each build. In run signoff-5 the list held 272 names,
+for the 765 registers and the 3 buffers.
 
 ==============================================================================
 Checks
@@ -224,26 +346,66 @@ Check                    Pass condition
 ======================== =====================================================
 ``make eco-check``       ``eco/check_banned.py`` counts banned instances. It
                          must fail on the frozen database and find none in
-                         the ECO database.
+                         the ECO database. ``eco/check_names.py`` finds no
+                         net named as an instance.
 Remap proof              Truth table and Yosys miter in ``derive_kit.py``.
 Sign-off, equiv          The ECO netlist is equivalent to the synthesised
                          netlist, in functional mode.
-Sign-off, frozen         The items of section 5.
+Sign-off, frozen         The items and exceptions of `Frozen design`_.
 Sign-off, all other      Every check of the frozen design, on the same
                          limits, with the late extraction rules.
+``make eco-scripts``     The project's clock report, utilisation check and
+                         scan shift simulation on the ECO database, under
+                         the late rules.
 ======================== =====================================================
 
 ==============================================================================
-Status
+Figures
 ==============================================================================
 
 The ECO was last run on the frozen database of run signoff-5, as part of
-``make signoff`` at commit 853ae2f. Its figures are listed below. Setup and
+``make signoff`` at commit 853ae2f. The figures of both levels are listed
+below, each column headed by the run that gave it. The ECO is judged with
+the late rules.
+
+================================ =========== =========== ======================
+Figure                           Frozen,     ECO,        Limit
+                                 signoff-5   signoff-5
+================================ =========== =========== ======================
+Sign-off verdict                 PASS, 29    PASS, 30    SIGNOFF PASS
+                                 checks      checks
+Setup slack, worst (ns)          +0.050      +0.207      >= 0
+Hold slack, worst (ns)           +0.023      +0.051      >= 0
+Clock skew, sign-off (ns)        0.411       0.386
+Clock skew, own report (ns)      0.475       0.406       <= 0.6
+Latest sink, own report (ns)     2.592       2.689       <= 3.0
+SRAM clock lead (ns)             0.04 to     -0.07 to    about 0.2
+                                 0.20        0.14
+Port skew (ns)                   0.273       0.221       <= 0.5
+Clock-pin slew, typical (ps)     128.6       127.4       <= 150
+Worst capacitance (fF of 64)     48.2        47.6        Liberty limits
+IR drop (%)                      0.080       0.085       <= 3
+Power, workload (mW)             66.8        67.8
+Standard-cell area (um2)         1,300,263   1,442,735
+Utilisation, routed (%)          51.63       53.55
+Die area (um2)                   7,531,342   7,531,342   7,531,000 to 7,531,700
+Wire length (mm)                 3,812.7     3,890.3
+Banned instances                 45,494      0           0 after the ECO
+Scan chains flushed              17 of 17    17 of 17    all
+DRC, LVS                         clean       clean       clean
+================================ =========== =========== ======================
+
+The SRAM clock lead is counted from the SRAM clock pin to the mean arrival
+at the registers. After the ECO the three guard SRAMs are clocked 0.05 to
+0.07 ns after the register mean and the others 0.06 to 0.14 ns before it.
+Hold at every SRAM input passes at both corners.
+
+The timing along the ECO's steps in the same run is listed below. Setup and
 hold are the worst slacks over both corners of one flow session, in ns,
 except in the last row, which gives the sign-off command's figures.
 
 =========================== ==================== ================ ==============
-Stage                       Parasitics           Setup            Hold
+Stage, signoff-5            Parasitics           Setup            Hold
 =========================== ==================== ================ ==============
 Routed, late rules          extraction           +0.938           -0.490
 Repaired                    placement estimate   +0.158           +0.050
@@ -257,16 +419,5 @@ The -0.103 ns of the second round is a path from ``scan_en`` to a ring
 register's scan enable, which the flow times with the functional budgets
 because it leaves ``scan_en`` free for hold repair. Sign-off holds
 ``scan_en`` at 0 in the func mode and times it at 20 MHz in the shift mode,
-and passes both (run record 18).
-
-The swap changed 45,142 instances and remapped 352, and legalisation moved
-23,151 cells by at most 59.2 um. The move of section 4.1 then took the three
-tree buffers up to 383 um. Detailed routing and both rounds of the final
-repair ended with no router or antenna violation, and the banned-cell check
-found none of the 45,494 banned instances of the frozen database left.
-
-The ECO's sign-off run ended SIGNOFF PASS with 30 checks, among them lock,
-slack in both modes at every corner under the late rules, electrical,
-clocks with port skew (0.221 ns), frozen with 272 except names, equivalence,
-DRC and LVS. The project's clock report on the ECO database passed under
-the late rules, with 0.406 ns of skew and the latest sink at 2.689 ns.
+and passes both. The run record "Run signoff-5: make signoff in the
+project's checkout" gives the path in its section 4.

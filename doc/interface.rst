@@ -21,7 +21,7 @@ arrival at the port registers. Every input goes to a register next to its pin
 before any logic, and every output comes from a register next to its pin. The
 exception is ``bb_tready``, which drives the load enable of the ``bb_`` output
 registers through one gate, as AXI4-Stream needs. The parameter
-``TAPS_PER_PHASE`` (default 16, accepted 12 to 24) changes no port.
+``TAPS_PER_PHASE`` (default 12, accepted 12 to 24) changes no port.
 
 West edge
 ---------
@@ -527,10 +527,13 @@ Base symbol loads during a bootstrap
 ------------------------------------
 
 A bootstrap runs from its ``boot_start`` until its last sample has been
-produced. A ``BOOT_LOAD`` write that reaches the core in that time gets an
-error response and does not write the memory, so the bootstrap in progress always reads the symbols that were
-loaded before it started. A load that completes before ``boot_start`` is used
-by that bootstrap.
+produced. For a frame scheduled at sample s, ``boot_start`` is raised on the
+tick of sample s - 10, 150 cycles ahead, at the default ``TAPS_PER_PHASE`` of
+12. The Climate-TFE specification gives this lead for every accepted value in
+its Resampler section. A ``BOOT_LOAD`` write that reaches the core in that time
+gets an error response and does not write the memory, so the bootstrap in
+progress always reads the symbols that were loaded before it started. A load
+that completes before ``boot_start`` is used by that bootstrap.
 
 Timing packet while a record is pending
 ---------------------------------------
@@ -540,9 +543,11 @@ arrives while a record is pending is held in the parser, not dropped, until the
 pending record starts. The parser then stalls its input, which holds
 reassembly and, once the slots fill, ``tun_tready``. The front end must
 therefore send a frame's timing packet after the previous frame's bootstrap has
-started. A record whose start tick has been reached or passed while it is
-armed, about 48 cycles after the scheduler takes it, is discarded and counted
-late, and so is one whose start tick a ``tod_pps`` pulse skips.
+started. A record's start tick is its ``boot_start`` tick (see `Base symbol
+loads during a bootstrap`_). A record whose start tick has been reached or
+passed while it is armed, about 48 cycles after the scheduler takes it, is
+discarded and counted late, and so is one whose start tick a ``tod_pps`` pulse
+skips.
 
 Modulator frames
 ----------------

@@ -303,6 +303,50 @@ advances ``ptr``. The data slots of a column are released when the column
 closes, that is when ``ptr`` passes SNBase + 12. A parity slot is released when
 its rebuilt packet has been read out, or when its column closes.
 
+A recovery job works through the parity slot in pairs of words. A pair takes
+eight cycles, one for each read: word 2j and word 2j + 1 of each of the three
+received packets, whose reads alternate between the matrix banks, and then the
+two parity words. Each rebuilt word is written back five cycles after its
+parity read. Without contention a job of W parity words therefore issues for
+8 x ceil(W / 2) cycles, which is 512 cycles for a 128-word column.
+
+The recovery time of a column is counted in ``core_clk`` cycles from the
+``tun_`` handshake of its last word, the later of its parity and its third
+received packet, to the ``bb_`` handshake of word k of the rebuilt payload. It
+is at most 8 x ceil(W / 2) + 67 + k cycles while no other column waits for
+recovery, no loss that stays lost lies ahead of the rebuilt SN, ``bb_tready``
+is high, and the packets ahead of it have left ``bb_`` within the job's issue
+time. The fixed 67 cycles are made up of the stages listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Stage
+     - Cycles
+   * - Last word to commit: port register, 8-word input buffer, header stage,
+       two delay stages, write stage, commit register and one operation slot
+     - 16
+   * - Commit to job start: at most four column checks, one in every third
+       operation slot of two cycles at the latest, the commit's own slot and
+       the start register
+     - 26
+   * - Last parity read to the slot table: write-back after five cycles, done
+       register and one operation slot
+     - 8
+   * - Slot table to descriptor: table write and the pointer decision within
+       three operation slots
+     - 7
+   * - Descriptor to word 0 on ``bb_``: descriptor and active registers, port
+       register, two-cycle read, return FIFO, the parser's held word, output
+       register and handshake
+     - 10
+
+Each ``tun_`` word taken in the interval adds one cycle, because the ingress
+write goes first at every memory, and each packet that ends in it adds six
+cycles for its query and commit slots. A column that waits behind the job of
+another column is not bound by this figure.
+
 When ``ptr`` stands at a missing SN, reassembly waits. It skips the SN, counts
 a loss, and closes the column if the SN was the column's last, as soon as one
 of these holds:
@@ -773,27 +817,50 @@ Floorplan and clocking
 Outline
 -------
 
-The outline is a 3:2 rectangle at 52% utilization, counted as standard-cell
-plus macro area over the core area. The macro sizes come from the kit's LEF.
-The derivation is shown below.
+The outline is frozen at a die of 3,354.24 x 2,245.32 um and a core of
+3,334.08 x 2,222.64 um, as built in run signoff-5. The floorplan stage takes
+both as fixed corners (``DIE_AREA`` and ``CORE_AREA`` of the floorplan
+settings), listed below. The sign-off limits hold the die area between
+7,531,000 and 7,531,700 um2.
 
-========================================= ====================================
-Quantity                                  Value
-========================================= ====================================
-RM_IHPSG13_1P_1024x64_c2_bm_bist          784.48 x 336.46 um, 0.2639 mm2
-RM_IHPSG13_1P_512x64_c2_bm_bist           784.48 x 191.34 um, 0.1501 mm2
-Macros (9 + 1)                            2.526 mm2
-Cells, 31,000 at about 25 um2 each        0.78 mm2 (estimate, with scan,
-                                          clock tree and hold repair)
-Core area (2.526 + 0.78) / 0.52           6.36 mm2
-Width sqrt(1.5 x 6.36), height 2/3 of it  3,090 x 2,060 um
-========================================= ====================================
+======== ==================================== ======================= ==========
+Area     Corners (um)                         Size (um)               um2
+======== ==================================== ======================= ==========
+Die      (0, 0) to (3354.24, 2245.32)         3,354.24 x 2,245.32     7,531,342
+Core     (10.08, 11.34) to (3344.16, 2233.98) 3,334.08 x 2,222.64     7,410,460
+======== ==================================== ======================= ==========
 
-The outline is fixed at RTL freeze from the measured cell area. Run place-1
-measured 999,689 um2 of synthesised cells and 156,837 um2 more for the scan
-flops. With 15% added for the clock tree and repair, 52% utilisation and 3:2
-give a core of 3,334.08 x 2,222.64 um and a die of 3,354.24 x 2,245.32 um,
-which is proposed for the RTL freeze.
+The outline was chosen at RTL freeze from the cell area that run place-1
+measured. Scan flip-flops replace plain ones before the grid is built, so
+their extra area is counted exactly, and 15% is added for the clock tree and
+repair. The core is a 3:2 rectangle at 52% utilisation, counted as these
+cells plus the SRAMs over the core area. Its height is rounded to whole rows
+of 3.78 um and its width to whole sites of 0.48 um, and a margin of 10.08 um
+on the east and west sides and 11.34 um on the north and south sides gives
+the die. The macro sizes come from the kit's LEF. The derivation is shown
+below.
+
+============================================== ===============================
+Quantity                                       Value
+============================================== ===============================
+RM_IHPSG13_1P_1024x64_c2_bm_bist               784.48 x 336.46 um, 263,946 um2
+RM_IHPSG13_1P_512x64_c2_bm_bist                784.48 x 191.34 um, 150,102 um2
+SRAMs, 9 + 1                                   2,525,618 um2
+Cells as synthesised, run place-1              999,689 um2, 10,805 flip-flops
+Scan flip-flops over plain ones, run place-1   156,837 um2
+Cells planned, (999,689 + 156,837) x 1.15      1,330,005 um2
+Core target, (1,330,005 + 2,525,618) / 0.52    7,414,659 um2
+Height, sqrt(7,414,659 / 1.5) = 2,223.31 um    588 rows, 2,222.64 um
+Width, 1.5 x 2,222.64 = 3,333.96 um            6,946 sites, 3,334.08 um
+Planned utilisation, 3,855,623 / 7,410,460     52.03%
+============================================== ===============================
+
+The outline no longer follows the synthesised area. The floorplan stage stops
+when the core is off the site and row grid or outside the die. It still
+reports the planned utilisation of the netlist that it is given, the cells
+with scan and the growth allowance plus the SRAMs over the fixed core, which
+was 51.98% in run signoff-5. The floorplan check requires this figure within
+one point of 52%.
 
 Macro placement
 ---------------
@@ -817,20 +884,71 @@ South, bottom edge  MX, pins up   open southwest corner (clock, resets, ring,
 The two middle rows stand back to back, so their pins face the bands above and
 below them.
 
-The main sizes follow from the outline. In the north row the pin gap between
-matrix1 and guard0 is 3,090 - 3 x 784.5 - 60 = 677 um wide, and in the south
-row the open southwest corner is 3,090 - 3 x 784.5 - 2 x 60 = 617 um wide.
-Vertically, four rows of 336.5 um, 60 um between the middle rows and a north
-band of 360 um leave a south band of 2,060 - 1,346 - 60 - 360 = 294 um. The north band holds ingress, recovery and reassembly in its west
-half and the emitter in its east half, next to the ``ifft_`` pins and the
-``duc_`` pins at the east end. The south band holds the bootstrap sequencer,
-rotator and resampler, with the ring node at its west end. The west-centre
-region holds the timing parser, scheduler and register file next to the
-``tod_`` pins. The bootstrap output reaches the emitter through the corridor or
-the channel between guard2 and guard1.
+The positions follow from the core corners (10.08, 11.34) and
+(3,344.16, 2,233.98), the SRAM width w = 784.48 um, the heights h = 336.46 um
+and 191.34 um (parity), a spacing s of 60 um and a north band of 360 um. The
+north row has its lower edge at y = 2,233.98 - h = 1,897.52 um. The upper
+middle row has its top edge one north band lower, at 1,537.52 um, and the
+lower middle row its lower edge at 1,537.52 - 2h - s = 804.60 um. The south
+row stands on the core edge. Counted from the east core edge, the columns
+start at x = 3,344.16 - w = 2,559.68 um, 3,344.16 - 2w - s = 1,715.20 um and
+3,344.16 - 3w - 2s = 870.72 um. The lower left corners are listed below.
 
-Placement density is held to 0.6 everywhere. The cells take about 0.78 mm2 of
-the 3.8 mm2 outside the macros, so the average density is near 0.2. A bin at 0.6
+=========== =============== ============ =====================
+Instance    Row             Orientation  Lower left (um)
+=========== =============== ============ =====================
+matrix0     north           R0           (10.08, 1,897.52)
+matrix1     north           R0           (854.56, 1,897.52)
+guard0      north           R0           (2,559.68, 1,897.52)
+parity      upper middle    MX           (10.08, 1,346.18)
+guard2      upper middle    MX           (1,715.20, 1,201.06)
+guard1      upper middle    MX           (2,559.68, 1,201.06)
+boot3       lower middle    R0           (2,559.68, 804.60)
+boot0       south           MX           (870.72, 11.34)
+boot1       south           MX           (1,715.20, 11.34)
+boot2       south           MX           (2,559.68, 11.34)
+=========== =============== ============ =====================
+
+The main sizes follow from the core width of 3,334.08 um and height of
+2,222.64 um, as listed below.
+
+========================================== ============================ ========
+Size                                       Rule                         um
+========================================== ============================ ========
+North pin gap, matrix1 to guard0           3,334.08 - 3w - s            920.64
+Open corridor, parity to guard2            3,334.08 - 3w - s            920.64
+Southwest corner, core edge to boot0       3,334.08 - 3w - 2s           860.64
+North band, north row to upper middle row  fixed                        360.00
+South band, south row to lower middle row  2,222.64 - 4h - s - 360      456.80
+========================================== ============================ ========
+
+The floorplan stage stops when the south band is below 100 um or when the
+pin gap or the southwest corner closes. Pins keep 10 um from the SRAMs, in
+the spans below.
+
+====================================== ======== ===============================
+Pins                                   Edge     Span (um)
+====================================== ======== ===============================
+``tun_``                               west     y 1,547.52 to 1,887.52
+``tod_``                               west     y 814.60 to 1,336.18
+``bb_``                                north    x 1,649.04 to 2,099.36
+``ifft_``                              north    x 2,099.36 to 2,549.68
+``duc_``                               east     y 1,547.52 to 1,887.52
+``core_clk``                           south    x 10.08 to 30.08
+``ring_``, ``scan_``, ``core_rst_n``   south    x 40.08 to 860.72
+====================================== ======== ===============================
+
+The north band holds ingress, recovery and reassembly in its west half and
+the emitter in its east half, next to the ``ifft_`` pins and the ``duc_``
+pins at the east end. The south band holds the bootstrap sequencer, rotator
+and resampler, with the ring node at its west end. The west-centre region,
+below the parity SRAM, holds the timing parser, scheduler and register file
+next to the ``tod_`` pins. The bootstrap output reaches the emitter through
+the corridor or the channel between guard2 and guard1.
+
+Placement density is held to 0.6 everywhere. The core leaves 4.885 mm2
+outside the SRAMs. In run signoff-5 the routed cells took 1.300 mm2 of it, an
+average density of 0.27, and 1.443 mm2 (0.30) after the ECO. A bin at 0.6
 can still absorb an average cell growth of 67% from the kit update.
 
 Power grid

@@ -1,5 +1,5 @@
 ##############################################################################
-Runs cov-1 to cov-3: coverage and mutants
+Runs cov-1 to cov-5: coverage and mutants
 ##############################################################################
 
 ``signoff run signoff/tfe.toml --only coverage,mutants`` draws 30 mutants over
@@ -18,6 +18,9 @@ cov-3   e0760bf   same bench, RTL edited   98.4%   96.5%    25/30, 16/20
 cov-4   946d3c6   same bench, ingress      98.4%   96.3%    26/30, 16/20
                   enable decoded early
                   (new draw)
+cov-5   (working) recovery time asserted   98.4%   96.3%    26/30, 16/20
+                  in the recovery and
+                  workload runs
 ======= ========= ======================== ======= ======== ===========
 
 The edits of 8a0d256 moved lines of the emitter and the tunnel, and with them
@@ -70,3 +73,139 @@ survive for the reasons given there. About 50 directed variants (sequence
 jumps at every slot residue, short and empty first packets, random
 ``bb_tready``) were tried against survivor 109 and none built its race.
 No other seed was drawn, so the margin of other draws is not known.
+
+Run cov-5
+=========
+
+Run cov-5 takes up survivors 8, 16, 21 and 22 of cov-4. The RTL is unchanged.
+The specification now gives the recovery time of a column in its section
+`Recovery and emission`: at most 8 x ceil(W / 2) + 67 + k cycles from the
+column's last ``tun_`` word to word k of the rebuilt payload on ``bb_``, for W
+parity words, while no other column waits for recovery. The 67 cycles are the
+sum of the stages listed there, counted from the design, and each ``tun_``
+word and packet taken meanwhile adds one and six cycles. The bench asserts the
+bound in the recovery and workload runs. It finds the rebuildable columns in
+the tunnel vectors, rebuilds their payloads by XOR, recognises the rebuilt
+words on ``bb_`` by value, and times every column that meets the bound's
+conditions. A run fails if it times none. The draw was run with::
+
+    signoff run signoff/tfe.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/cov5
+
+A first run into a folder of its own gave the same figures on a bench that
+differed only in where three of the check's variables are initialised. The
+command printed these summary lines::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        13 of 13 items passed, 59 s
+    PASS  coverage     3 of 3 items passed, 72 s
+    PASS  mutants      2 of 2 items passed, 440 s
+            note: all: set aside by rule, without proof, and redrawn: 7. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: survivor 8 (all): rtl/tfe_recovery.sv:41: u_tunnel.u_recovery.job_parity_words[1] stuck at 1 (Yosys's $dff, pin Q, bit 1 of 8)
+            note: survivor 16 (all): rtl/tfe_clock_gate.sv:12: u_bootstrap.u_clock_gate.test_enable inverted at pin SCE of u_bootstrap.u_clock_gate.u_gate
+            note: survivor 21 (all): rtl/tfe_sync.sv:16: u_ring.u_core_in_reset_sync.q is never reset
+            note: survivor 22 (all): rtl/tfe_sram_512x64.sv:38: u_parity.rdata[36] inverted (Yosys's $dff, pin Q, bit 36 of 64)
+    SIGNOFF PARTIAL tfe (not signed off): 5 passed; not run: gatesim, ...
+
+The report gives these items::
+
+    lines: 98.363 % (at least 90), 2043 of 2077 covered
+    branches: 96.279 % (at least 90), 802 of 833 covered
+    all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
+    control: 80 % (at least 70), 16 of 20 caught (4 others proved equivalent)
+
+The draw is the same as that of cov-4, and so are its survivors. The new
+assertion did not catch survivor 8, which is therefore a miss. The figures
+before and after are compared below.
+
+======================================= ================ ================
+Figure                                  cov-4            cov-5
+======================================= ================ ================
+Lines                                   98.4%            98.4%
+Branches                                96.3%            96.3%
+Mutants over all modules                26 of 30         26 of 30
+Control mutants                         16 of 20         16 of 20
+Survivors over all modules              8, 16, 21, 22    8, 16, 21, 22
+Control survivors                       95, 96, 106, 109 95, 96, 106, 109
+Rebuilt columns timed, recovery run     none             8 of 17
+Rebuilt columns timed, workload run     none             2 of 8
+Least margin to the bound, recovery     none             24 cycles
+Least margin to the bound, workload     none             133 cycles
+======================================= ================ ================
+
+The bound was shown to fail on a copy of the RTL under the scratch folder in
+which ``job_parity_words[4]`` is stuck at 1, so that a job does 16 more parity
+words. The recovery run then ends in BENCH FAIL with::
+
+    ERROR [4158] SN 270 rebuilt from 111 parity words: word 0 on bb_ 561 cycles after the column, bound 533
+
+With survivor 8 itself (``job_parity_words[1]`` stuck at 1 in the same kind
+of copy) both runs pass, and the least margins fall only from 24 to 17 cycles
+and from 133 to 122. The rule that a run must time a column was shown to fail
+by turning the check on in a copy of the bench's mixed run, whose stream holds
+no parity. It ends with ``no rebuilt column timed of 0 in the stream``. The
+nine runs take 8 s together.
+
+The survivors still alive, and why no check catches them, are listed below.
+
+=== ============================================== =================================
+No. Mutant                                         Why no check catches it
+=== ============================================== =================================
+8   ``job_parity_words[1]`` stuck at 1             a job with W mod 4 below 2 does
+    (tfe_recovery)                                 two more parity words, which adds
+                                                   8 cycles. The bound must hold at
+                                                   every phase of the operation
+                                                   slots, and the start of a job
+                                                   alone moved by 23 cycles (13 to
+                                                   36 after the last word) between
+                                                   the timed columns. No column of
+                                                   the two runs came within 8 cycles
+                                                   of the bound
+16  clock gate test enable inverted                every register behind the gate
+    (tfe_clock_gate)                               (read capture, read pipeline,
+                                                   rotator, prefetch FIFO,
+                                                   resampler) loads only on a valid,
+                                                   issue, compute or pop, all low
+                                                   while ``running`` is low, so a
+                                                   free clock and a gated clock
+                                                   give the same ports with
+                                                   ``scan_en`` at either level. The
+                                                   bench may not probe the gate
+                                                   inside dut, and it keeps
+                                                   ``scan_en`` low because gatesim
+                                                   runs it on the scan-stitched
+                                                   netlist, where ``scan_en`` high
+                                                   shifts every chain
+21  ``u_core_in_reset_sync.q`` never reset         without its reset, ``q`` keeps a
+                                                   stale 1 only through a ring reset
+                                                   that holds no ``ring_clk`` edge,
+                                                   and takes the reset ``meta`` (0)
+                                                   at the first edge after it. The
+                                                   ring side reads ``q`` only in
+                                                   ACCESS_ISSUE and ACCESS_WAIT,
+                                                   reached at the eighth edge at the
+                                                   earliest (an idle cycle, six
+                                                   words and an idle cycle). In the
+                                                   core domain a stale 1 can only
+                                                   clear ``core_in_reset`` early
+                                                   while ``core_req`` is low, and
+                                                   no request is accepted until the
+                                                   echo has fallen again
+22  ``u_parity.rdata[36]`` inverted                the ingress only writes
+                                                   ``u_parity``. Recovery reads every
+                                                   parity word of a job and writes
+                                                   back the read word XOR the data,
+                                                   and reassembly reads a parity
+                                                   slot only once its job has ended.
+                                                   Every bit that reaches ``bb_``
+                                                   therefore passes the register
+                                                   exactly twice, and the inversion
+                                                   cancels for any input
+=== ============================================== =================================
+
+Survivors 95, 96, 106 and 109 of the control draw remain for the reasons
+given under cov-3. Survivor 16 was to be answered by a bench assertion that
+every clock gate passes the clock while ``scan_en`` is high and that a gated
+register captures then. Neither is written, for the reasons in the table, and
+the bench is unchanged there. Gatesim was not run, so whether the new recovery
+check passes on the netlists is not known yet.
