@@ -18,7 +18,7 @@ cov-3   e0760bf   same bench, RTL edited   98.4%   96.5%    25/30, 16/20
 cov-4   946d3c6   same bench, ingress      98.4%   96.3%    26/30, 16/20
                   enable decoded early
                   (new draw)
-cov-5   (working) recovery time asserted   98.4%   96.3%    26/30, 16/20
+cov-5   48d95e2   recovery time asserted   98.4%   96.3%    26/30, 16/20
                   in the recovery and
                   workload runs
 ======= ========= ======================== ======= ======== ===========
