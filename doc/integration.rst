@@ -12,10 +12,128 @@ Block
 Climate-TFE is delivered as one hard level, ``tfe``, with top module
 ``climate_tfe``, in IHP SG13G2. The chip has one instance. It sits between the
 IP front end (west), the modulator core (north), the upconverter (east) and the
-register ring (south). The outline is a 3:2 rectangle of about 3,090 by
-2,060 um (planned, fixed at RTL freeze from the measured cell area), with ten
-SRAM macros inside. Signals use Metal1 to Metal5 inside the block, and
-TopMetal2 above the block belongs to the chip.
+register ring (south). Signals use Metal1 to Metal5 inside the block, the
+supply pins are on TopMetal1, and TopMetal2 above the block belongs to the
+chip. The block is handed over at two levels, the frozen design and the late
+kit ECO, with the same outline, SRAMs and pins.
+
+Figures marked signoff-5 are from the records of run signoff-5 (commit
+853ae2f, ``runs/18_signoff_fifth.rst``). Figures marked handoff-1 are from the
+hand-off views of the frozen database of a full build at commit 58ad96e
+(``runs/19_handoff_views.rst``). Both are refreshed after the
+next sign-off run.
+
+==============================================================================
+Outline and macros
+==============================================================================
+
+The outline is fixed and is listed below.
+
+=================== ============================= ============================
+Item                Size (um)                     Origin (um)
+=================== ============================= ============================
+Die                 3,354.24 x 2,245.32           (0, 0)
+Core                3,334.08 x 2,222.64           (10.08, 11.34)
+=================== ============================= ============================
+
+The ten SRAMs are placed as listed below (handoff-1). Positions are the lower
+left corners of the macros' outlines in the block's coordinates. Every SRAM has
+its pins on one long edge, which faces the logic: down in R0, up in MX.
+
+=============== ================================= ============== ============ ======
+Instance        Macro                             Size (um)      Origin (um)  Orient
+=============== ================================= ============== ============ ======
+``u_matrix0``   RM_IHPSG13_1P_1024x64_c2_bm_bist  784.48 x       (10.08,      R0
+                                                  336.46         1,897.52)
+``u_matrix1``   RM_IHPSG13_1P_1024x64_c2_bm_bist  784.48 x       (854.56,     R0
+                                                  336.46         1,897.52)
+``u_guard0``    RM_IHPSG13_1P_1024x64_c2_bm_bist  784.48 x       (2,559.68,   R0
+                                                  336.46         1,897.52)
+``u_parity``    RM_IHPSG13_1P_512x64_c2_bm_bist   784.48 x       (10.08,      MX
+                                                  191.34         1,346.18)
+``u_guard2``    RM_IHPSG13_1P_1024x64_c2_bm_bist  784.48 x       (1,715.20,   MX
+                                                  336.46         1,201.06)
+``u_guard1``    RM_IHPSG13_1P_1024x64_c2_bm_bist  784.48 x       (2,559.68,   MX
+                                                  336.46         1,201.06)
+``u_boot3``     RM_IHPSG13_1P_1024x64_c2_bm_bist  784.48 x       (2,559.68,   R0
+                                                  336.46         804.60)
+``u_boot0``     RM_IHPSG13_1P_1024x64_c2_bm_bist  784.48 x       (870.72,     MX
+                                                  336.46         11.34)
+``u_boot1``     RM_IHPSG13_1P_1024x64_c2_bm_bist  784.48 x       (1,715.20,   MX
+                                                  336.46         11.34)
+``u_boot2``     RM_IHPSG13_1P_1024x64_c2_bm_bist  784.48 x       (2,559.68,   MX
+                                                  336.46         11.34)
+=============== ================================= ============== ============ ======
+
+The instance names are those of the flat netlist, with ``.u_macro`` appended
+(for example ``u_matrix0.u_macro``).
+
+==============================================================================
+Pin order
+==============================================================================
+
+Pins are placed by edge. ``pin_order.csv`` is handed over with the views and
+lists every port with its edge, layer, centre (``x_um``, ``y_um``) and width
+along the edge (``width_um``), and one row for each TopMetal1 strap of the
+supplies. The edges are summarised below (handoff-1).
+
+========= ======= ========= ==================================================
+Edge      Pins    Layer     Ports
+========= ======= ========= ==================================================
+West      108     Metal3    ``tun_tdata[63:0]``, ``tun_tkeep[7:0]``,
+                            ``tun_tlast``, ``tun_tvalid``, ``tun_tready``,
+                            ``tod_seconds[31:0]``, ``tod_pps``
+North     124     Metal2    ``bb_tdata[63:0]``, ``bb_tkeep[7:0]``,
+                            ``bb_tlast``, ``bb_tid[5:0]``, ``bb_tvalid``,
+                            ``bb_tready``, ``ifft_i[15:0]``, ``ifft_q[15:0]``,
+                            ``ifft_first``, ``ifft_frame[7:0]``,
+                            ``ifft_valid``, ``ifft_ready``, in the gap
+                            between matrix1 and guard0
+East      34      Metal3    ``duc_i[15:0]``, ``duc_q[15:0]``, ``duc_valid``,
+                            ``duc_frame``, at the east end of the north band
+South     74      Metal2    ``core_clk`` at the southwest corner,
+                            ``core_rst_n``, ``ring_clk``, ``ring_rst_n``,
+                            ``ring_in_data[15:0]``, ``ring_in_valid``,
+                            ``ring_out_data[15:0]``, ``ring_out_valid``,
+                            ``scan_en``, ``scan_mode``, ``scan_in[16:0]``,
+                            ``scan_out[16:0]``
+Top       2       TopMetal1 ``VDD`` (264 strap rows), ``VSS`` (267 strap
+                            rows), 2.2 um wide
+========= ======= ========= ==================================================
+
+Every signal pin is 0.2 um wide along its edge.
+
+``make handoff`` fails when a port of the hand-off netlist has no row in
+``pin_order.csv``, when a row cannot be read, and when a pin lies on another
+edge than the pin plan gives.
+
+==============================================================================
+Power
+==============================================================================
+
+The block's supply pins are its TopMetal1 straps. The grid inside the block is
+listed below.
+
+=================== ========== ============ ==================================
+Layer               Width      Pitch        Use
+=================== ========== ============ ==================================
+TopMetal1           2.2 um     37.8 um      upright VDD and VSS straps, half a
+                                            pitch apart, the supply pins
+Metal5              2.2 um     30 um        over each SRAM, crossing its
+                                            Metal4 supply pins
+Metal1              0.44 um    row          standard cell rails
+=================== ========== ============ ==================================
+
+The chip connects with horizontal TopMetal2 straps that cross the TopMetal1
+pins. Static IR drop is judged with voltage sources where those straps cross
+the pins, at a TopMetal2 pitch of 180 um for each net, with VDD at
+y = 45 + 180k um and VSS at y = 135 + 180k um (``scripts/power_sources.py``,
+written to ``signoff/tfe_power.toml``). The block is signed off at 3% drop per
+rail. In signoff-5 the block's own drop was 0.080% (frozen) and 0.085% (ECO),
+so it uses 2.7% and 2.8% of the chip's 3% budget, and the chip grid may use
+the rest. The drops of the chip grid and of the block add. A wider TopMetal2
+pitch, or straps that do not reach every crossing, means the block must be
+checked again.
 
 ==============================================================================
 Clocks
@@ -24,20 +142,43 @@ Clocks
 The block has two clocks, listed below. They are asynchronous to each other,
 and the block contains the only crossing between them.
 
-=============== ============ ========== ======================================
-Clock           Frequency    Period     Use
-=============== ============ ========== ======================================
-``core_clk``    103.68 MHz   9.645 ns   all units, ``tun_`` ``tod_`` ``bb_``
-                                        ``ifft_`` ``duc_``
-``ring_clk``    25 MHz       40 ns      ring side of the ring node, ``ring_``
-=============== ============ ========== ======================================
+=============== ============ ========= =======================================
+Clock           Frequency    Period    Use
+=============== ============ ========= =======================================
+``core_clk``    103.68 MHz   9.645 ns  all units, ``tun_`` ``tod_`` ``bb_``
+                                       ``ifft_`` ``duc_``, scan chains 0 to 15
+``ring_clk``    25 MHz       40 ns     ring side of the ring node, ``ring_``,
+                                       scan chain 16
+=============== ============ ========= =======================================
 
 ``core_clk`` must be exactly 15 times the output sample rate of 6.912 Msps,
 since the block emits one sample every 15 cycles. It enters at the southwest
-corner. The insertion delay inside the block is at most 3.0 ns and the skew at
-most 0.6 ns. Port budgets are measured from the mean clock arrival at the port
-registers, so the chip must account for the insertion delay when it budgets
-the paths to the neighbours. In ``shift`` mode both clocks run at 20 MHz.
+corner. In ``shift`` mode both clocks run at 20 MHz.
+
+The insertion delay as built is listed below, from the clock port to every
+register and SRAM clock pin, without derates and with an ideal edge at the
+port (handoff-1, the models' clock tree path arcs).
+
+=============== ========================= ========================= ==========
+Clock           Slow                      Typical                   Fast
+=============== ========================= ========================= ==========
+``core_clk``    1.707 to 2.152 ns         1.129 to 1.566 ns         0.795 to
+                                                                    1.196 ns
+``ring_clk``    0.309 to 0.466 ns         0.198 to 0.311 ns         0.138 to
+                                                                    0.224 ns
+=============== ========================= ========================= ==========
+
+The spread includes the SRAM clock pins, which the tree leads on purpose. The
+sign-off figures of the tree in signoff-5 were a skew of 0.411 ns (frozen) and
+0.386 ns (ECO) over the registers, 0.475 ns and 0.406 ns with the SRAMs in the
+project's clock report, a latest sink of 2.592 ns and 2.689 ns there (slow,
+with derates), and registers on port paths within 0.273 ns and 0.221 ns of
+the mean. The limits are 3.0 ns insertion and 0.6 ns skew.
+
+Port budgets count from the mean clock arrival at the registers, so the chip
+must add the block's insertion delay when it budgets the paths to the
+neighbours. The timing models carry it as the clock pin's clock tree path
+arcs.
 
 ==============================================================================
 Resets and sequencing
@@ -85,8 +226,29 @@ during a bootstrap gets an error response and must be repeated. A load cut by
 a core reset can get an error response although the word was written, and
 repeating it is harmless.
 
-``scan_mode`` must be held at 0 in the mission mode. It bypasses the reset
-synchronisers and is only for test.
+==============================================================================
+Scan
+==============================================================================
+
+Scan flops are swapped in and stitched by the flow, by location, with each
+reset synchroniser's two stages kept together and no chain ending on a first
+stage. The chains are listed below (handoff-1).
+
+======== =================== ==================== ============ ===========
+Chains   Input               Output               Clock        Flops
+======== =================== ==================== ============ ===========
+0 to 15  ``scan_in[15:0]``   ``scan_out[15:0]``   ``core_clk`` 657 or 658
+                                                               each
+16       ``scan_in[16]``     ``scan_out[16]``     ``ring_clk`` 293
+======== =================== ==================== ============ ===========
+
+The 17 chains hold 10,813 flops, against a limit of 800 a chain.
+
+``scan_en`` selects the scan inputs and forces the clock gates open.
+``scan_mode`` bypasses the reset synchronisers, so that the reset pins reach
+the flops directly while shifting. Both must be held at 0 in the mission mode.
+Shift runs at 20 MHz on both clocks (``shift`` mode), with the tester's
+inputs and outputs budgeted at 20% of the 50 ns period.
 
 ==============================================================================
 Ring node
@@ -105,27 +267,39 @@ given in the interface specification.
 Ports and budgets
 ==============================================================================
 
-Budgets are the outside share of the clock period. Every port is modelled with
-an sg13g2_buf_4 driver and a 15 fF load. Every input is registered next to its
-pin and every output comes from a register next to its pin, so the chip owns
-the rest of each period. The budgets by interface are listed below.
+Budgets are the outside share of the clock period. They count from the mean
+arrival of the port's clock at the block's registers, which the hand-off SDC
+writes as a ``-reference_pin`` on the register nearest that mean at both
+corners. Every port is modelled with an sg13g2_buf_4 driver and a 15 fF load.
+Every input is registered next to its pin and every output comes from a
+register next to its pin, so the chip owns the rest of each period. The
+``func`` budgets by edge are listed below.
 
-========= ========= =========== ============ ===================================
-Edge      Ports     Clock       Budget       Inside share
-========= ========= =========== ============ ===================================
-West      ``tun_``  core        4.3 ns in    4.80 ns
-                                and out
-West      ``tod_``  core        3.9 ns in    5.18 ns
-North     ``bb_``   core        3.9 ns out   5.18 ns
-                                and in
-North     ``ifft_`` core        4.8 ns in    4.33 ns
-                                and out
-East      ``duc_``  core        5.3 ns out   3.85 ns
-South     ``ring_`` ring        16 ns in     21.85 ns
-                                and out
-South     ``scan_`` both        20% of the   tester timing
-                                period
-========= ========= =========== ============ ===================================
+========= ============ ======== ============ ============ =====================
+Edge      Ports        Clock    Input        Output       Inside share
+========= ============ ======== ============ ============ =====================
+West      ``tun_``     core     4.3 ns       4.3 ns       4.80 ns
+West      ``tod_``     core     3.9 ns                    5.18 ns
+North     ``bb_``      core     3.9 ns       3.9 ns       5.18 ns
+North     ``ifft_``    core     4.8 ns       4.8 ns       4.33 ns
+East      ``duc_``     core                  5.3 ns       3.85 ns
+South     ``ring_``    ring     16 ns        16 ns        21.85 ns
+South     ``scan_``    core or  20% of the   20% of the   tester timing
+                       ring     period       period
+========= ============ ======== ============ ============ =====================
+
+The clock references of handoff-1 are listed below.
+
+=========== ============================================ ======================
+Clock       Reference register clock pin                 Mean arrival, slow and
+                                                         fast, with derates
+=========== ============================================ ======================
+core_clk    ``u_matrix1.rdata[7]$_DFFE_PP_/CLK``         2.208 ns, 1.031 ns
+ring_clk    ``u_ring.held_data[63]$_SDFFE_PP0P_/CLK``    0.610 ns, 0.263 ns
+=========== ============================================ ======================
+
+Each reference lies within 3.3 ps of its clock's mean at both corners. The
+``shift`` SDC uses the same registers.
 
 ``tod_`` must be synchronous to ``core_clk``. ``tod_pps`` is a one-cycle pulse
 and ``tod_seconds`` must be stable while it is high. A passed modulator sample
@@ -134,6 +308,45 @@ reaches ``duc_`` at most 4 cycles after its ``ifft_`` handshake.
 ``bb_tready`` is the one input that is not registered first. It drives the
 load enable of the ``bb_`` output registers through one gate, so its inside
 share of 5.18 ns also covers that fanout.
+
+==============================================================================
+Timing exceptions
+==============================================================================
+
+The exceptions of both modes are listed below with their reasons, as the
+constraints in ``constraints/`` state them.
+
+=========================== ======== =========================================
+Exception                   Mode     Reason
+=========================== ======== =========================================
+``scan_en`` = 0,            func     scan is off and the reset synchronisers
+``scan_mode`` = 0                    are in use
+``scan_en`` = 1,            shift    every scan flop takes its scan input,
+``scan_mode`` = 1                    every clock gate is open and the reset
+                                     pins drive the flop resets directly
+Max delay one core period   func     ``core_rst_n`` is asynchronous and only
+from ``core_rst_n``,                 reaches the reset synchroniser's flops
+no hold
+Max delay one ring period   func     the same for ``ring_rst_n``
+from ``ring_rst_n``,
+no hold
+Max delay 50 ns from each   shift    the tester releases the resets
+reset, no hold                       asynchronously to the shift clock, and
+                                     with the synchronisers bypassed they
+                                     reach every flop of their domain
+Max delay one core period   func     requests and responses cross by a
+between ``core_clk`` and             four-phase handshake through two-flop
+``ring_clk``, both ways,             synchronisers with address and data
+no hold                              held, so the held words settle before
+                                     the synchronised strobe samples them
+Max delay 50 ns between     shift    the handshake paths stay in place while
+the clocks, both ways,               shifting, and no chain crosses between
+no hold                              the clocks
+=========================== ======== =========================================
+
+Hold is not checked across the clocks or on the reset pins, since it has no
+meaning between asynchronous events. The bounds use
+``-ignore_clock_latency``.
 
 ==============================================================================
 Neighbours
@@ -164,50 +377,9 @@ short stalls.
 The modulator delivers each symbol as N samples, starting with the last Gs
 samples, and marks the first sample of each frame with ``ifft_first`` and the
 frame number on ``ifft_frame``. It should present a frame's first sample at
-least 2 cycles before the ``ifft_ready`` cycle of the first preamble slot. A baseband packet cut by a lost
-tunnel packet can reach the modulator short, ending with ``bb_tlast``.
-
-==============================================================================
-Pin order
-==============================================================================
-
-Pins are placed by edge, as listed below. The exact order and positions come
-from the flow's pin placement and are handed over with the views.
-
-========= ===================================================================
-Edge      Pins
-========= ===================================================================
-West      ``tun_tdata[63:0]``, ``tun_tkeep[7:0]``, ``tun_tlast``,
-          ``tun_tvalid``, ``tun_tready``, ``tod_seconds[31:0]``,
-          ``tod_pps``
-North     ``bb_tdata[63:0]``, ``bb_tkeep[7:0]``, ``bb_tlast``,
-          ``bb_tid[5:0]``, ``bb_tvalid``, ``bb_tready``,
-          ``ifft_i[15:0]``, ``ifft_q[15:0]``, ``ifft_first``,
-          ``ifft_frame[7:0]``, ``ifft_valid``, ``ifft_ready``, in the gap
-          between matrix1 and guard0
-East      ``duc_i[15:0]``, ``duc_q[15:0]``, ``duc_valid``, ``duc_frame``,
-          at the east end of the north band
-South     ``core_clk`` at the southwest corner, ``core_rst_n``, ``ring_clk``,
-          ``ring_rst_n``, ``ring_in_data[15:0]``, ``ring_in_valid``,
-          ``ring_out_data[15:0]``, ``ring_out_valid``, ``scan_en``,
-          ``scan_mode``, ``scan_in[16:0]``, ``scan_out[16:0]``
-========= ===================================================================
-
-==============================================================================
-Power
-==============================================================================
-
-The block's supply pins are its TopMetal1 straps. Metal5 straps and Metal1
-rails complete the grid inside, and the Metal5 straps also cross the SRAMs'
-Metal4 supply pins. The chip connects with TopMetal2 straps that cross the
-TopMetal1 pins.
-
-Static IR drop is judged with voltage sources where the chip's TopMetal2 straps
-cross the TopMetal1 pins, at a TopMetal2 strap pitch of 180 um. The block is
-signed off at 3% drop per rail. The drops of the chip grid and of this level
-add, so the share of the chip's 3% budget that this level may use must be
-agreed with chip integration. A smaller share, or a wider TopMetal2 pitch,
-means the block must be checked again.
+least 2 cycles before the ``ifft_ready`` cycle of the first preamble slot. A
+baseband packet cut by a lost tunnel packet can reach the modulator short,
+ending with ``bb_tlast``.
 
 ==============================================================================
 Hand-off views
@@ -222,8 +394,9 @@ are not kept in the repository.
 View                            Content
 =============================== ==============================================
 ``climate_tfe.gds``             layout of level ``tfe``
-``climate_tfe.lef``             abstract: outline, pins, TopMetal1 supply
-                                straps, Metal1 to Metal5 blocked
+``climate_tfe.lef``             abstract: outline, pins with antenna areas,
+                                TopMetal1 supply straps, Metal1 to Metal5
+                                blocked
 ``climate_tfe_<corner>.lib``    timing model of the ports in ``func`` mode at
                                 the slow, typical and fast corners
 ``climate_tfe.v``               netlist of the routed design, scan and
@@ -231,23 +404,109 @@ View                            Content
 ``climate_tfe_<corner>.spef``   extracted parasitics at the three corners
 ``climate_tfe.sdc``,            constraints of the ``func`` and ``shift``
 ``climate_tfe_shift.sdc``       modes on the built clock tree
-``pin_order.csv``               pin names, edges, layers and positions
+``pin_order.csv``               ports and supply straps with edge, layer,
+                                position and width
 =============================== ==============================================
 
+Parasitics and models
+---------------------
+
+The SPEF and Liberty of each corner come from the sources listed below. The
+kit's extraction rules hold one nominal model, and OpenRCX extracts a corner
+of its own only from rules that hold a model for it, so each corner is the
+nominal extraction with the capacitance spread that sign-off applies to these
+rules, written as the SPEF's capacitance unit. This is exactly how the
+sign-off run extracts its corners. Via resistance is the technology LEF's in
+both. The ECO level is extracted with the late kit's rules, which carry the
+12% rise of wire capacitance, and the same spread on top.
+
+=========== ================================ ========= =======================
+Corner      Liberty (cells and SRAMs)        RC        SPEF capacitance
+=========== ================================ ========= =======================
+slow        slow_1p08V_125C                  max       nominal x 1.12
+typical     typ_1p20V_25C                    nominal   nominal
+fast        fast_1p32V_m40C (SRAMs m55C)     min       nominal x 0.88
+=========== ================================ ========= =======================
+
 Each timing model is written in a session that holds only its own corner's
-Liberty, because with several corners loaded the fast model took the slow
-clock-to-output and hid hold misses at the chip level. The clock ports'
-driving cell is left out while a model is written, since it would otherwise
-add about 76 ps to every arc. The SPEF files are extracted once with the kit's
-rules and scaled by 1.12 and 0.88 in capacitance for the slow and fast
-corners. ``make handoff`` fails when a pin of the database is missing from the
-abstract or lies on another edge than the pin plan gives, and
-``make handoff-fails`` shows both checks rejecting a broken input. No shift
-mode timing model is written.
+Liberty and SPEF, because with several corners loaded the fast model took the
+slow clock-to-output and hid hold misses at the chip level. It is written from
+the hand-off SDC of ``func`` with every ``set_driving_cell`` left out.
+write_timing_model counts a clock port's driving cell into every arc and a
+data input's driver into that input's setup and hold, where the chip's timer
+adds its own driver again. ``make handoff`` times the netlist with each
+corner's SPEF in OpenSTA, one corner to a session, and fails when any arc of
+that corner's model differs from the block's own timing by more than 10 ps.
+In handoff-1 the largest difference was 4.1 ps (slow, ``ifft_ready``), and a
+slow model written with the clock ports' driver left in was rejected on all
+1,046 arcs, 287.5 ps off.
+
+What the models leave out is listed below.
+
+* No model of ``shift`` mode is written. Scan shift at the chip is timed on
+  the hand-off netlist, SPEF and ``climate_tfe_shift.sdc``.
+* A clock-to-output arc carries the latest arrival only, and the timer uses
+  it for hold too. The earliest arrival at an output was up to
+  0.4 ps earlier in handoff-1, so hold at the chip's registers that the
+  block's outputs reach must keep that margin, or be judged on the netlist.
+* The arcs hold no derate, clock uncertainty or port budget. The chip applies
+  its own.
+* The input setup and hold arcs are constants, judged at an ideal input edge.
+
+Constraints
+-----------
+
+The hand-off SDC of each mode is written from the mode's SDC in a session with
+both corners' parasitics, with the budgets as numbers and a
+``-reference_pin`` on the register nearest the mean clock arrival. It sources
+no file. ``make handoff`` reads each in a clean OpenSTA session that holds only
+the Liberty of the cells and SRAMs, the hand-off netlist and the slow SPEF, and
+fails on any warning or error from the netlist, the SPEF or the SDC.
+
+Antennas
+--------
+
+The abstract states the antenna areas of every signal pin, from the kit's cell
+LEF and the cells on the pin's net in the routed design. They are listed below
+(handoff-1).
+
+==================== ====== ====================== ===========================
+Pins                 Count  Area (um2)             Source
+==================== ====== ====================== ===========================
+Inputs               190    gate 0.1092 to 1.4508  input pins of the port
+                                                   buffers, and the clock root
+                                                   buffers on ``core_clk`` and
+                                                   ``ring_clk``
+Inputs with diodes   7      diffusion 2.0154 or    sg13g2_antennanp on the
+                            4.0308                 net (``tun_tdata[11]``,
+                                                   ``[12]``, ``[13]``,
+                                                   ``[42]``, ``[43]``,
+                                                   ``ring_in_data[9]``,
+                                                   ``[15]``)
+Outputs              150    diffusion 0.7068 to    output pins of the port
+                            1.4136                 buffers
+==================== ====== ====================== ===========================
+
+The chip must still add the following.
+
+* The block's own metal on each pin net is not stated (no
+  ANTENNAPARTIALMETALAREA), so the chip's checker counts only the chip's
+  metal on nets into the block. The chip must keep a margin for the block's
+  share, or run the stricter antenna deck on the chip's GDS.
+* The chip's nets into block inputs must pass the chip's antenna rule against
+  the stated gate area. Where they do not, the chip must add its own diodes
+  (sg13g2_antennanp) next to the pins.
+
+``make handoff`` fails when a pin lacks its area or the area disagrees with
+the routed design.
+
+Sign-off
+--------
 
 The sign-off configurations are ``signoff/tfe.toml`` for the frozen design and
 ``signoff/tfe_eco.toml`` for the ECO. Both include the same limits in
-``signoff/tfe.limits.toml``.
+``signoff/tfe.limits.toml``. ``make handoff-fails`` shows every check of the
+views rejecting a broken input from ``tests/cases``.
 
 ==============================================================================
 Kit update
@@ -264,7 +523,6 @@ The ECO swaps each banned instance for the next allowed drive in place, remaps
 sg13g2_a221oi_1 to sg13g2_a22oi_1 feeding sg13g2_nor2b_2, legalizes,
 re-extracts, repairs with allowed cells and routes incrementally. The remapped
 instances are the only logic change, and equivalence with the frozen netlist is
-proved. The frozen RTL and scripts stay as they are. Any RTL or test change for
-the ECO is a patch in ``eco/`` that make applies to a copy. Both the frozen and
-the ECO databases are handed over with their rebuild scripts, and both must
-pass sign-off on the same limits, with zero banned instances after the ECO.
+proved. The frozen RTL and scripts stay as they are. Both the frozen and the
+ECO databases are handed over with their rebuild scripts, and both must pass
+sign-off on the same limits, with zero banned instances after the ECO.

@@ -10,6 +10,17 @@ import odb
 
 BLOCKED_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 SUPPLY_LAYER = "TopMetal1"
+# The abstract states areas to four decimals
+AREA_TOLERANCE_UM2 = 0.0001
+
+
+def antenna_areas(mterm):
+    """Largest gate and diffusion area entries of a pin, 0 where there is none."""
+    gate = diff = 0.0
+    if mterm.hasDefaultAntennaModel():
+        gate = max([area for area, _ in mterm.getDefaultAntennaModel().getGateArea()], default=0.0)
+    diff = max([area for area, _ in mterm.getDiffArea()], default=0.0)
+    return gate, diff
 
 
 def main():
@@ -70,6 +81,34 @@ def main():
         if not whole:
             faults.append(f"obstruction {name} does not cover the outline")
     print(f"blocked  {' '.join(sorted(blocked))}")
+
+    # Antenna areas of each signal pin against the cells on its net, from the
+    # kit's antenna data as the database holds it
+    checked = 0
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        mterm = master.findMTerm(name)
+        if bterm.getSigType() in ("POWER", "GROUND") or mterm is None:
+            continue
+        gate = diff = 0.0
+        net = bterm.getNet()
+        for iterm in net.getITerms() if net else []:
+            cell_gate, cell_diff = antenna_areas(iterm.getMTerm())
+            gate, diff = gate + cell_gate, diff + cell_diff
+        stated_gate, stated_diff = antenna_areas(mterm)
+        direction = bterm.getIoType()
+        for kind, stated, design, needed in (("ANTENNAGATEAREA", stated_gate, gate, direction == "INPUT"),
+                                             ("ANTENNADIFFAREA", stated_diff, diff, direction == "OUTPUT")):
+            if needed and design <= 0:
+                faults.append(f"antenna {name} is an {direction.lower()} with no {kind[7:11].lower()} area on its net")
+            elif (needed or design > 0) and stated <= 0:
+                faults.append(f"antenna {name} has no {kind}, the design has {design:.4f} um2")
+            elif abs(stated - design) > AREA_TOLERANCE_UM2:
+                faults.append(f"antenna {name} {kind} {stated:.4f} um2, the design has {design:.4f} um2")
+        checked += 1
+    print(f"antenna  {checked:5d} signal pins compared with the cells on their nets")
+    if checked == 0:
+        faults.append("antenna no signal pin compared")
 
     die = block.getDieArea()
     if (width, height) != (die.dx(), die.dy()):

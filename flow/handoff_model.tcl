@@ -23,9 +23,18 @@ read_spef $out_dir/${design}_$corner.spef
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# write_timing_model adds the clock port's driving cell to every arc, which
-# the top's own clock tree already drives. While the SDC is read, its
-# set_driving_cell leaves out the ports that carry a clock.
+# The model is written from the hand-off SDC of the mode, read without its
+# set_driving_cell. write_timing_model counts a port's driving cell into the
+# arcs: on a clock port into every arc, and on a data input into its setup
+# and hold, where the chip's timer adds its own driver again. HANDOFF_DRIVERS
+# set to "clock" keeps the clock ports' drivers, for the model check's bad
+# case only.
+set drivers [expr {[info exists ::env(HANDOFF_DRIVERS)] ? $::env(HANDOFF_DRIVERS) : "none"}]
+if {$drivers ni {none clock}} {
+  error "handoff model: HANDOFF_DRIVERS is $drivers, not none or clock"
+}
+set kept 0
+set left_out 0
 rename ::set_driving_cell ::handoff_set_driving_cell
 proc ::set_driving_cell {args} {
   set clock_ports {}
@@ -34,22 +43,27 @@ proc ::set_driving_cell {args} {
       lappend clock_ports [get_full_name $source]
     }
   }
-  set ports [lmap port [lindex $args end] {
-    if {[get_full_name $port] in $clock_ports} {
-      continue
+  set ports {}
+  foreach port [lindex $args end] {
+    if {$::drivers eq "clock" && [get_full_name $port] in $clock_ports} {
+      lappend ports $port
+    } else {
+      incr ::left_out
     }
-    set port
-  }]
-  ::handoff_set_driving_cell {*}[lrange $args 0 end-1] $ports
+  }
+  if {[llength $ports]} {
+    incr ::kept [llength $ports]
+    ::handoff_set_driving_cell {*}[lrange $args 0 end-1] $ports
+  }
 }
-
-set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 rename ::set_driving_cell {}
 rename ::handoff_set_driving_cell ::set_driving_cell
+puts "handoff model: drivers $drivers, $kept ports driven, $left_out left undriven"
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Model
 # ----------------------------------------------------------------------------
-write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
+set model [expr {[info exists ::env(HANDOFF_MODEL_OUT)] ? $::env(HANDOFF_MODEL_OUT) : "$out_dir/${design}_$corner.lib"}]
+write_timing_model -library_name ${design}_$corner -cell_name $design $model

@@ -58,7 +58,9 @@ def main():
                 edge = "inside"
             x = (box.xMin() + box.xMax()) / 2
             y = (box.yMin() + box.yMax()) / 2
-            rows.append((edge, name, layer, x, y))
+            # Width along the edge, and across a supply strap
+            width = box.getDY() if edge in ("west", "east") else box.getDX()
+            rows.append((edge, name, layer, x, y, width))
 
             expected = "top" if supply else planned_edge(name)
             if supply and layer != SUPPLY_LAYER:
@@ -74,9 +76,9 @@ def main():
     rows.sort(key=lambda row: (order.index(row[0]), row[along[row[0]]], row[4], row[1]))
 
     with open(args.out, "w") as handle:
-        handle.write("pin,edge,layer,x_um,y_um\n")
-        for edge, name, layer, x, y in rows:
-            handle.write(f"{name},{edge},{layer},{x / dbu:.3f},{y / dbu:.3f}\n")
+        handle.write("pin,edge,layer,x_um,y_um,width_um\n")
+        for edge, name, layer, x, y, width in rows:
+            handle.write(f"{name},{edge},{layer},{x / dbu:.3f},{y / dbu:.3f},{width / dbu:.3f}\n")
 
     counts = {edge: len({row[1] for row in rows if row[0] == edge}) for edge in order}
     for edge in order:
