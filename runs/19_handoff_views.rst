@@ -113,15 +113,36 @@ Pin order columns           pin, edge, layer, x, y        and width, checked aga
                                                           the netlist
 =========================== ============================= ============================
 
-6. ECO level
-============
+6. Both levels at dbf7d45 (run handoff-2)
+=========================================
 
-The ECO views were not made. The build's ECO reached its first repair round
-at 21:07, after 60 minutes of detailed routing, and its database did not
-exist within this run's time. ``make handoff-eco`` has the same checks as the
-frozen level and must be run on the copied ECO database, with its
-``final.odb``, ``final.gds``, ``final.v`` and ``final.def`` declared old as
-above, before the ECO views are handed over.
+The view scripts were committed at dbf7d45 and run again in a clean clone of
+that commit, on copies of the final databases of run signoff-6 (frozen and
+ECO) with ``-o`` on the copied final files, so that no stage ran::
+
+    make FLOW_THREADS=4 -o build/tfe/final.odb ... -o build/tfe_eco/final.def -k handoff handoff-fails handoff-eco
+
+All three targets passed. The frozen views gave the figures of handoff-1,
+since the database is the same. The ECO views passed every check, with
+these results::
+
+    handoff antenna: 340 pins, gate area on 190 (0.1092 to 1.4508 um2), diffusion on 166 (0.7068 to 4.0308 um2)
+    abstract check: PASSED
+    pin order check: PASSED
+    sdc check: PASSED, build/tfe_eco/handoff/climate_tfe.sdc
+    sdc check: PASSED, build/tfe_eco/handoff/climate_tfe_shift.sdc
+    model check: PASSED (slow, typical, fast)
+
+The largest model differences of the ECO level are listed below, within the
+10 ps tolerance at every corner.
+
+======== ======================================= ================
+Corner   Arc                                     Model - block
+======== ======================================= ================
+slow     ``duc_i[10]`` clock to output, fall     -3.4 ps
+typical  ``ifft_ready`` clock to output, rise    -3.8 ps
+fast     ``ifft_ready`` clock to output, rise    -2.8 ps
+======== ======================================= ================
 
 7. Not checked
 ==============
@@ -132,4 +153,4 @@ the models against the same OpenSTA and netlist that sign-off's timing is
 built on, not against another timer. The antenna areas were not tried in a
 chip's antenna check, and the block's own metal on the pin nets is not stated
 in the abstract. The figures in the integration notes that come from the clock
-report, IR and sign-off slack are still those of signoff-5.
+report, IR and sign-off slack come from signoff-6.
