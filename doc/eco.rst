@@ -64,48 +64,46 @@ frozen design's capacitance at every corner.
 
 The 26 banned cells are listed below with their replacements, the area of
 the banned cell and the growth of the swap, from the kit's LEF. The last
-column gives the instances swapped in the run named at its head. The swap
-step prints this count for every cell, and the banned-cell check of the
-frozen database lists the same counts. From run signoff-5 only the totals
-were kept, so its column shows a dash for each cell.
+column gives the instances swapped in the run named at its head, as the
+swap step printed them. A cell that the frozen design does not use shows 0.
 
 ==================== ============================= ========== ====== ==========
-Banned cell          Replacement                   Area (um2) Growth signoff-5
+Banned cell          Replacement                   Area (um2) Growth signoff-6
 ==================== ============================= ========== ====== ==========
-sg13g2_a21o_1        sg13g2_a21o_2                 12.70      14%    \-
-sg13g2_a21oi_1       sg13g2_a21oi_2                9.07       60%    \-
+sg13g2_a21o_1        sg13g2_a21o_2                 12.70      14%    741
+sg13g2_a21oi_1       sg13g2_a21oi_2                9.07       60%    4,522
 sg13g2_a221oi_1      sg13g2_a22oi_1 and            14.52      62%    352
                      sg13g2_nor2b_2 (remap)
-sg13g2_and2_1        sg13g2_and2_2                 9.07       20%    \-
-sg13g2_and3_1        sg13g2_and3_2                 12.70      0%     \-
-sg13g2_and4_1        sg13g2_and4_2                 14.52      12%    \-
-sg13g2_buf_1         sg13g2_buf_2                  7.26       25%    \-
-sg13g2_dfrbp_1       sg13g2_dfrbp_2                52.62      3%     \-
-sg13g2_dfrbpq_1      sg13g2_dfrbpq_2               48.99      4%     \-
-sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1          14.52      12%    \-
-sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1          14.52      12%    \-
-sg13g2_ebufn_2       sg13g2_ebufn_4                18.14      50%    \-
-sg13g2_einvn_2       sg13g2_einvn_4                16.33      44%    \-
-sg13g2_inv_1         sg13g2_inv_2                  5.44       33%    \-
-sg13g2_mux2_1        sg13g2_mux2_2                 18.14      10%    \-
-sg13g2_nand2_1       sg13g2_nand2_2                7.26       50%    \-
-sg13g2_nand2b_1      sg13g2_nand2b_2               9.07       60%    \-
-sg13g2_nor2_1        sg13g2_nor2_2                 7.26       50%    \-
-sg13g2_nor2b_1       sg13g2_nor2b_2                9.07       40%    \-
-sg13g2_nor3_1        sg13g2_nor3_2                 9.07       80%    \-
-sg13g2_nor4_1        sg13g2_nor4_2                 10.89      100%   \-
-sg13g2_or2_1         sg13g2_or2_2                  9.07       20%    \-
-sg13g2_or3_1         sg13g2_or3_2                  12.70      14%    \-
-sg13g2_or4_1         sg13g2_or4_2                  14.52      12%    \-
-sg13g2_sdfrbp_1      sg13g2_sdfrbp_2               68.95      5%     \-
-sg13g2_sdfrbpq_1     sg13g2_sdfrbpq_2              63.50      3%     \-
+sg13g2_and2_1        sg13g2_and2_2                 9.07       20%    414
+sg13g2_and3_1        sg13g2_and3_2                 12.70      0%     0
+sg13g2_and4_1        sg13g2_and4_2                 14.52      12%    21
+sg13g2_buf_1         sg13g2_buf_2                  7.26       25%    7,114
+sg13g2_dfrbp_1       sg13g2_dfrbp_2                52.62      3%     0
+sg13g2_dfrbpq_1      sg13g2_dfrbpq_2               48.99      4%     0
+sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1          14.52      12%    0
+sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1          14.52      12%    0
+sg13g2_ebufn_2       sg13g2_ebufn_4                18.14      50%    0
+sg13g2_einvn_2       sg13g2_einvn_4                16.33      44%    0
+sg13g2_inv_1         sg13g2_inv_2                  5.44       33%    4,854
+sg13g2_mux2_1        sg13g2_mux2_2                 18.14      10%    1,493
+sg13g2_nand2_1       sg13g2_nand2_2                7.26       50%    9,079
+sg13g2_nand2b_1      sg13g2_nand2b_2               9.07       60%    779
+sg13g2_nor2_1        sg13g2_nor2_2                 7.26       50%    4,051
+sg13g2_nor2b_1       sg13g2_nor2b_2                9.07       40%    715
+sg13g2_nor3_1        sg13g2_nor3_2                 9.07       80%    419
+sg13g2_nor4_1        sg13g2_nor4_2                 10.89      100%   175
+sg13g2_or2_1         sg13g2_or2_2                  9.07       20%    37
+sg13g2_or3_1         sg13g2_or3_2                  12.70      14%    3
+sg13g2_or4_1         sg13g2_or4_2                  14.52      12%    5
+sg13g2_sdfrbp_1      sg13g2_sdfrbp_2               68.95      5%     0
+sg13g2_sdfrbpq_1     sg13g2_sdfrbpq_2              63.50      3%     10,720
 All swapped cells                                                    45,142
 All banned cells                                                     45,494
 ==================== ============================= ========== ====== ==========
 
 The placement density limit of 0.6 in the frozen design leaves room for the
 growth, since a bin at 0.6 can absorb an average growth of 67%. In run
-signoff-5 the standard-cell area grew by 11.0% through the swaps and the
+signoff-6 the standard-cell area grew by 10.8% through the swaps and the
 repair together.
 
 ==============================================================================
@@ -262,21 +260,23 @@ routes the SRAM nets again.
 Changes
 ==============================================================================
 
-The changes that the ECO made in run signoff-5 (commit 853ae2f) are counted
-below. A dash marks a count that was not kept from that run.
+The changes that the ECO made in run signoff-6 (commit 58ad96e) are counted
+below, from the step logs of that run.
 
 ========================================== ===================================
-Change                                     signoff-5
+Change                                     signoff-6
 ========================================== ===================================
 Banned instances in the frozen database    45,494
 Instances swapped to the next drive        45,142
 ``sg13g2_a221oi_1`` remapped               352, into 704 cells
 Registers behind the remapped cells        765
-Cells moved by the first legalisation      23,151, by at most 59.2 um
+Cells moved by the first legalisation      23,209, by at most 59.2 um
 Register tree buffers moved                3, by up to 383 um
-Hold buffers and delay cells added         \-
-Banned instances left                      0 of 345,433 instances
-Standard-cell area                         +142,472 um2 (+11.0%), swaps and
+Hold buffers added                         375 (306 before routing, 69 in
+                                           the first repair round, none in
+                                           the second)
+Banned instances left                      0 of 345,459 instances
+Standard-cell area                         +141,070 um2 (+10.8%), swaps and
                                            repair together
 ========================================== ===================================
 
@@ -332,7 +332,7 @@ themselves. ``eco.tcl`` writes the registers to
 every bit changed, and appends the moved buffers. ``eco/frozen_except.py``
 turns the list into ``build/tfe_eco/frozen_except.toml`` and stops if a name
 appears twice, and the configuration includes that file, so the list follows
-the frozen netlist of each build. In run signoff-5 the list held 272 names,
+the frozen netlist of each build. In run signoff-6 the list held 272 names,
 for the 765 registers and the 3 buffers.
 
 ==============================================================================
@@ -363,61 +363,63 @@ Sign-off, all other      Every check of the frozen design, on the same
 Figures
 ==============================================================================
 
-The ECO was last run on the frozen database of run signoff-5, as part of
-``make signoff`` at commit 853ae2f. The figures of both levels are listed
-below, each column headed by the run that gave it. The ECO is judged with
-the late rules.
+The ECO was last run on the frozen database of run signoff-6, as part of
+``make signoff`` in a clean clone of commit 58ad96e. The figures of both
+levels are listed below, each column headed by the run that gave it. The
+ECO is judged with the late rules.
 
 ================================ =========== =========== ======================
 Figure                           Frozen,     ECO,        Limit
-                                 signoff-5   signoff-5
+                                 signoff-6   signoff-6
 ================================ =========== =========== ======================
-Sign-off verdict                 PASS, 29    PASS, 30    SIGNOFF PASS
-                                 checks      checks
-Setup slack, worst (ns)          +0.050      +0.207      >= 0
-Hold slack, worst (ns)           +0.023      +0.051      >= 0
-Clock skew, sign-off (ns)        0.411       0.386
-Clock skew, own report (ns)      0.475       0.406       <= 0.6
-Latest sink, own report (ns)     2.592       2.689       <= 3.0
-SRAM clock lead (ns)             0.04 to     -0.07 to    about 0.2
-                                 0.20        0.14
-Port skew (ns)                   0.273       0.221       <= 0.5
-Clock-pin slew, typical (ps)     128.6       127.4       <= 150
-Worst capacitance (fF of 64)     48.2        47.6        Liberty limits
-IR drop (%)                      0.080       0.085       <= 3
+Sign-off verdict                 PASS, 28    PASS, 29    SIGNOFF PASS
+                                 checks
+Setup slack, worst (ns)          +0.228      +0.214      >= 0
+Hold slack, worst (ns)           +0.047      +0.100      >= 0
+Clock skew, sign-off (ns)        0.433       0.362
+Clock skew, own report (ns)      0.467       0.380       <= 0.6
+Latest sink, own report (ns)     2.589       2.643       <= 3.0
+SRAM clock lead (ns)             0.04 to     -0.015 to   about 0.2
+                                 0.20        0.152
+Port skew (ns)                   0.267       0.167       <= 0.5
+Clock-pin slew, typical (ps)     125.7       132.7       <= 150
+Worst capacitance (fF of 64)     45.3        47.6        Liberty limits
+IR drop (%)                      0.078       0.081       <= 3
 Power, workload (mW)             66.8        67.8
-Standard-cell area (um2)         1,300,263   1,442,735
-Utilisation, routed (%)          51.63       53.55
+Standard-cell area (um2)         1,303,989   1,445,059
+Utilisation, routed (%)          51.68       53.58
 Die area (um2)                   7,531,342   7,531,342   7,531,000 to 7,531,700
-Wire length (mm)                 3,812.7     3,890.3
 Banned instances                 45,494      0           0 after the ECO
-Scan chains flushed              17 of 17    17 of 17    all
 DRC, LVS                         clean       clean       clean
 ================================ =========== =========== ======================
 
 The SRAM clock lead is counted from the SRAM clock pin to the mean arrival
-at the registers. After the ECO the three guard SRAMs are clocked 0.05 to
-0.07 ns after the register mean and the others 0.06 to 0.14 ns before it.
-Hold at every SRAM input passes at both corners.
+at the registers, in the project's clock report. After the ECO the three
+guard SRAMs are clocked 0.015 ns after the register mean to 0.005 ns before
+it, and the others 0.065 to 0.152 ns before it. The lead serves the read
+path, whose data leave the SRAM after its clock. The guard SRAMs do not need
+it at this level: sign-off under the late rules reads +0.626 ns of setup on
+their read paths into the ``rdata`` registers at the slow corner, at least
++6.72 ns of setup at their inputs, and at least +0.254 ns of hold at their
+inputs at the fast corner.
 
 The timing along the ECO's steps in the same run is listed below. Setup and
 hold are the worst slacks over both corners of one flow session, in ns,
 except in the last row, which gives the sign-off command's figures.
 
 =========================== ==================== ================ ==============
-Stage, signoff-5            Parasitics           Setup            Hold
+Stage, signoff-6            Parasitics           Setup            Hold
 =========================== ==================== ================ ==============
-Routed, late rules          extraction           +0.938           -0.490
-Repaired                    placement estimate   +0.158           +0.050
-Globally routed             global route         -0.646           -0.077
-First repair round          extraction           +0.208           +0.050
-Second repair round         extraction           -0.103           +0.051
-Sign-off, late rules        extraction           +0.207           +0.051
+Routed, late rules          extraction           +0.945           -0.355
+Repaired                    placement estimate   +0.158           +0.051
+Globally routed             global route         -0.646           -0.066
+First repair round          extraction           +0.214           +0.100
+Second repair round         extraction           -0.069           +0.100
+Sign-off, late rules        extraction           +0.214           +0.100
 =========================== ==================== ================ ==============
 
-The -0.103 ns of the second round is a path from ``scan_en`` to a ring
-register's scan enable, which the flow times with the functional budgets
-because it leaves ``scan_en`` free for hold repair. Sign-off holds
-``scan_en`` at 0 in the func mode and times it at 20 MHz in the shift mode,
-and passes both. The run record "Run signoff-5: make signoff in the
-project's checkout" gives the path in its section 4.
+The -0.069 ns of the second round is a path from ``scan_en`` to the scan
+enables of the ring FIFO registers, under the set_max_delay that the flow
+gives ``scan_en``, because the flow leaves ``scan_en`` free for hold repair.
+Sign-off holds ``scan_en`` at 0 in the func mode and times it at 20 MHz in
+the shift mode, and passes both.

@@ -17,11 +17,12 @@ supply pins are on TopMetal1, and TopMetal2 above the block belongs to the
 chip. The block is handed over at two levels, the frozen design and the late
 kit ECO, with the same outline, SRAMs and pins.
 
-Figures marked signoff-5 are from the records of run signoff-5 (commit
-853ae2f, ``runs/18_signoff_fifth.rst``). Figures marked handoff-1 are from the
-hand-off views of the frozen database of a full build at commit 58ad96e
-(``runs/19_handoff_views.rst``). Both are refreshed after the
-next sign-off run.
+Figures marked signoff-6 are from run signoff-6, a ``make signoff`` from a
+clean clone of commit 58ad96e (``runs/21_signoff_sixth.rst``). Figures
+marked handoff-1 are from the hand-off views of the frozen database of that
+build (``runs/19_handoff_views.rst``). This is release 1.0 of the block,
+whose databases are those of signoff-6 and whose sign-off under the release
+bars is runs release-1 (frozen) and release-2 (ECO), both SIGNOFF PASS.
 
 ==============================================================================
 Outline and macros
@@ -129,9 +130,9 @@ pins. Static IR drop is judged with voltage sources where those straps cross
 the pins, at a TopMetal2 pitch of 180 um for each net, with VDD at
 y = 45 + 180k um and VSS at y = 135 + 180k um (``scripts/power_sources.py``,
 written to ``signoff/tfe_power.toml``). The block is signed off at 3% drop per
-rail. In signoff-5 the block's own drop was 0.080% (frozen) and 0.085% (ECO),
-so it uses 2.7% and 2.8% of the chip's 3% budget, and the chip grid may use
-the rest. The drops of the chip grid and of the block add. A wider TopMetal2
+rail. In signoff-6 the block's own drop was 0.078% (frozen) and 0.081%
+(ECO), so it uses 2.6% and 2.7% of the chip's 3% budget, and the chip grid
+may use the rest. The drops of the chip grid and of the block add. A wider TopMetal2
 pitch, or straps that do not reach every crossing, means the block must be
 checked again.
 
@@ -169,10 +170,10 @@ Clock           Slow                      Typical                   Fast
 =============== ========================= ========================= ==========
 
 The spread includes the SRAM clock pins, which the tree leads on purpose. The
-sign-off figures of the tree in signoff-5 were a skew of 0.411 ns (frozen) and
-0.386 ns (ECO) over the registers, 0.475 ns and 0.406 ns with the SRAMs in the
-project's clock report, a latest sink of 2.592 ns and 2.689 ns there (slow,
-with derates), and registers on port paths within 0.273 ns and 0.221 ns of
+sign-off figures of the tree in signoff-6 were a skew of 0.433 ns (frozen) and
+0.362 ns (ECO) over the registers, 0.467 ns and 0.380 ns with the SRAMs in the
+project's clock report, a latest sink of 2.589 ns and 2.643 ns there (slow,
+with derates), and registers on port paths within 0.267 ns and 0.167 ns of
 the mean. The limits are 3.0 ns insertion and 0.6 ns skew.
 
 Port budgets count from the mean clock arrival at the registers, so the chip

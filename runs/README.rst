@@ -39,6 +39,20 @@ four-1      e5cd1c9     ``make four-state four-state-fail``           passes, an
                                                                       the stream output reset is rejected
 ci-10       e5cd1c9     ``.ci/run`` on a clean clone, empty HOME      passes in 12 min 48 s, mutants and the
                                                                       four-state run included
+cov-5       48d95e2     ``signoff run --only lock,design,bench,``     lines 98.4%, branches 96.3%, mutants
+                        ``coverage,mutants``                          26 of 30 and 16 of 20 (control); the
+                                                                      recovery bound misses survivor 8
+ci-11       eaa9f51     ``.ci/run`` on a clean clone, empty HOME      passes in 19 min 01 s beside three
+                                                                      builds, the outline checks included
+lock-2      dbf7d45     ``signoff run --only lock`` in the checkout   passes
+bench-3     dbf7d45     ``signoff run --only design,bench,gatesim``   passes on the netlists of signoff-6
+                        on signoff-6's databases                      with the recovery bound in the bench
+handoff-2   dbf7d45     ``make handoff handoff-fails handoff-eco``    every view check passes at both
+                        on signoff-6's databases                      levels; every bad input rejected
+release-1   58ad96e     ``signoff run --release`` on signoff-6,       SIGNOFF PASS, 29 checks, nothing open
+                        frozen level
+release-2   58ad96e     ``signoff run --release`` on signoff-6,       SIGNOFF PASS, 30 checks under the late
+                        ECO level                                     rules, nothing open
 ==========  ==========  ============================================  ======================================
 
 Records:
@@ -70,6 +84,12 @@ Records:
 * ``18_signoff_fifth.rst``: ``make signoff`` in the project's checkout with
   the lock compared, both levels at SIGNOFF PASS, and the repeatability of
   the flow (signoff-5).
+* ``19_handoff_views.rst``: hand-off views with antenna areas, standalone
+  SDC, model and pin order checks (handoff-1 and handoff-2).
+* ``20_rebuild.rst``: three builds compared byte for byte, and the clock
+  tree difference between signoff-4 and signoff-5.
+* ``21_signoff_sixth.rst``: ``make signoff`` at the frozen outline with the
+  new repair margins, both levels at SIGNOFF PASS (signoff-6).
 
 ``layout.png`` is written by ``scripts/layout_image.py`` (``make
-layout-image``) from the GDS of run signoff-5.
+layout-image``) from the frozen GDS of run signoff-6.

@@ -32,3 +32,7 @@ signoff-4,2026-12-23,674d128,signoff,0.163,,0.045,0,0,1297944,make signoff from 
 signoff-4-eco,2026-12-23,0a04335,signoff,0.146,,0.050,0,0,1440947,ECO in the same make signoff with the tree buffer moves; SIGNOFF PASS 29 checks under the late rules; own skew 0.414 ns; 0 banned instances
 signoff-5,2026-12-23,853ae2f,signoff,0.050,,0.023,0,0,1300263,make signoff in the project's checkout; SIGNOFF PASS 29 checks incl lock; own skew 0.475 ns; diverges from signoff-4 after one mirrored flop in CTS
 signoff-5-eco,2026-12-23,853ae2f,signoff,0.207,,0.051,0,0,1442735,ECO in the same make signoff; SIGNOFF PASS 30 checks incl lock under the late rules; own skew 0.406 ns; 0 banned instances
+signoff-6,2026-12-23,58ad96e,signoff,0.228,,0.047,0,0,1303989,make signoff from a clean clone; frozen outline from the settings; repair margins 0.2/0.1; SIGNOFF PASS 28 checks; own skew 0.467 ns; hold target 0.05 missed by 3 ps on two boot3 SCD pins
+signoff-6-eco,2026-12-23,58ad96e,signoff,0.214,,0.100,0,0,1445059,ECO in the same make signoff; SIGNOFF PASS 29 checks under the late rules; own skew 0.380 ns; 0 banned instances
+rebuild-2,2026-12-23,58ad96e,final,0.228,,0.047,0,,1303989,make gds eco-gds in a second clean clone; every stage file equal to signoff-6 at both levels
+signoff-7,2026-12-23,eaa9f51,final,0.228,,0.047,0,,1303989,make signoff stopped for memory after the frozen GDS; frozen stage files equal to signoff-6
