@@ -13,7 +13,7 @@ import sys
 
 STAGES = {
     "tfe": ["1_synth.v", "2_floorplan.odb", "3_pdn.odb", "4_gpl.odb", "5_place.odb", "6_cts.odb",
-            "7_grt_route.odb", "7_grt.odb", "8_route.odb", "9_repair.odb", "final.odb", "final.def",
+            "7_grt_route.odb", "7_grt.odb", "8_route.odb", "9_repair.odb", "9_repair_2.odb", "final.odb", "final.def",
             "final.v", "final.gds"],
     "tfe_eco": ["eco_grt.odb", "eco_route.odb", "eco_repair.odb", "final.odb", "final.def", "final.v",
                 "final.gds"],
