@@ -996,6 +996,12 @@ within 0.42 ns of the latest sink and every SRAM clock pin lies 0.3 to 0.5 ns
 before it. Hold at the SRAM inputs is repaired with 0.15 ns more uncertainty
 than the SDC's, since each repair round routes the SRAM nets again.
 
+Each repair round extracts the routed design, repairs setup to +0.2 ns and
+hold to +0.1 ns, and routes the changed nets again. The reroute takes some of
+that margin back, so the frozen level runs three rounds and the kit update's
+ECO two, against the flow's targets of +0.10 ns setup and +0.05 ns hold at
+sign-off.
+
 SRAM input hold
 ---------------
 

@@ -53,6 +53,11 @@ release-1   58ad96e     ``signoff run --release`` on signoff-6,       SIGNOFF PA
                         frozen level
 release-2   58ad96e     ``signoff run --release`` on signoff-6,       SIGNOFF PASS, 30 checks under the late
                         ECO level                                     rules, nothing open
+lock-3      b644a95     ``signoff run --only lock`` in the checkout   passes
+release-3   b644a95     ``signoff run --release`` on signoff-8,       SIGNOFF PASS, 29 checks, nothing open
+                        frozen level
+release-4   b644a95     ``signoff run --release`` on signoff-8,       SIGNOFF PASS, 30 checks under the late
+                        ECO level                                     rules, nothing open
 ==========  ==========  ============================================  ======================================
 
 Records:
@@ -90,6 +95,10 @@ Records:
   tree difference between signoff-4 and signoff-5.
 * ``21_signoff_sixth.rst``: ``make signoff`` at the frozen outline with the
   new repair margins, both levels at SIGNOFF PASS (signoff-6).
+* ``22_signoff_eighth.rst``: ``make signoff`` with a third repair round at the
+  frozen level, both levels at SIGNOFF PASS with the flow's margins met, a
+  second build of the frozen level equal byte for byte, and the release runs
+  (signoff-8, rebuild-3, release-3, release-4).
 
 ``layout.png`` is written by ``scripts/layout_image.py`` (``make
-layout-image``) from the frozen GDS of run signoff-6.
+layout-image``) from the frozen GDS of run rebuild-3, equal to signoff-8's.

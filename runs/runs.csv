@@ -36,3 +36,6 @@ signoff-6,2026-12-23,58ad96e,signoff,0.228,,0.047,0,0,1303989,make signoff from 
 signoff-6-eco,2026-12-23,58ad96e,signoff,0.214,,0.100,0,0,1445059,ECO in the same make signoff; SIGNOFF PASS 29 checks under the late rules; own skew 0.380 ns; 0 banned instances
 rebuild-2,2026-12-23,58ad96e,final,0.228,,0.047,0,,1303989,make gds eco-gds in a second clean clone; every stage file equal to signoff-6 at both levels
 signoff-7,2026-12-23,eaa9f51,final,0.228,,0.047,0,,1303989,make signoff stopped for memory after the frozen GDS; frozen stage files equal to signoff-6
+signoff-8,2026-12-24,b644a95,signoff,0.228,,0.097,0,0,1304256,make signoff from a clean clone; third repair round at the frozen level; SIGNOFF PASS 28 checks; own skew 0.467 ns; both flow margins met
+signoff-8-eco,2026-12-24,b644a95,signoff,0.156,,0.102,0,0,1445747,ECO in the same make signoff; SIGNOFF PASS 29 checks under the late rules; own skew 0.383 ns; 0 banned instances; worst SRAM output 61.9 fF of 64
+rebuild-3,2026-12-24,b644a95,final,0.228,,0.097,0,,1304256,make gds in a second clean clone beside signoff-8; every frozen stage file equal to signoff-8; ECO not built
