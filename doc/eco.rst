@@ -68,7 +68,7 @@ column gives the instances swapped in the run named at its head, as the
 swap step printed them. A cell that the frozen design does not use shows 0.
 
 ==================== ============================= ========== ====== ==========
-Banned cell          Replacement                   Area (um2) Growth signoff-6
+Banned cell          Replacement                   Area (um2) Growth signoff-8
 ==================== ============================= ========== ====== ==========
 sg13g2_a21o_1        sg13g2_a21o_2                 12.70      14%    741
 sg13g2_a21oi_1       sg13g2_a21oi_2                9.07       60%    4,522
@@ -77,7 +77,7 @@ sg13g2_a221oi_1      sg13g2_a22oi_1 and            14.52      62%    352
 sg13g2_and2_1        sg13g2_and2_2                 9.07       20%    414
 sg13g2_and3_1        sg13g2_and3_2                 12.70      0%     0
 sg13g2_and4_1        sg13g2_and4_2                 14.52      12%    21
-sg13g2_buf_1         sg13g2_buf_2                  7.26       25%    7,114
+sg13g2_buf_1         sg13g2_buf_2                  7.26       25%    7,115
 sg13g2_dfrbp_1       sg13g2_dfrbp_2                52.62      3%     0
 sg13g2_dfrbpq_1      sg13g2_dfrbpq_2               48.99      4%     0
 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1          14.52      12%    0
@@ -97,13 +97,13 @@ sg13g2_or3_1         sg13g2_or3_2                  12.70      14%    3
 sg13g2_or4_1         sg13g2_or4_2                  14.52      12%    5
 sg13g2_sdfrbp_1      sg13g2_sdfrbp_2               68.95      5%     0
 sg13g2_sdfrbpq_1     sg13g2_sdfrbpq_2              63.50      3%     10,720
-All swapped cells                                                    45,142
-All banned cells                                                     45,494
+All swapped cells                                                    45,143
+All banned cells                                                     45,495
 ==================== ============================= ========== ====== ==========
 
 The placement density limit of 0.6 in the frozen design leaves room for the
 growth, since a bin at 0.6 can absorb an average growth of 67%. In run
-signoff-6 the standard-cell area grew by 10.8% through the swaps and the
+signoff-8 the standard-cell area grew by 10.8% through the swaps and the
 repair together.
 
 ==============================================================================
@@ -231,7 +231,8 @@ round the SRAM. The moves are written to
 ``build/tfe_eco/reports/eco_clock_moves.txt``.
 
 The buffers that the step moved in runs eco-12 and signoff-4 are listed
-below. Signoff-5 moved three buffers, by up to 383 um.
+below. Signoff-5 and signoff-8 moved the same three buffers, by up to
+383 um.
 
 ================================== ==========================================
 Buffer                             Loads and move
@@ -260,23 +261,23 @@ routes the SRAM nets again.
 Changes
 ==============================================================================
 
-The changes that the ECO made in run signoff-6 (commit 58ad96e) are counted
+The changes that the ECO made in run signoff-8 (commit b644a95) are counted
 below, from the step logs of that run.
 
 ========================================== ===================================
-Change                                     signoff-6
+Change                                     signoff-8
 ========================================== ===================================
-Banned instances in the frozen database    45,494
-Instances swapped to the next drive        45,142
+Banned instances in the frozen database    45,495
+Instances swapped to the next drive        45,143
 ``sg13g2_a221oi_1`` remapped               352, into 704 cells
 Registers behind the remapped cells        765
-Cells moved by the first legalisation      23,209, by at most 59.2 um
+Cells moved by the first legalisation      23,215, by at most 59.2 um
 Register tree buffers moved                3, by up to 383 um
-Hold buffers added                         375 (306 before routing, 69 in
-                                           the first repair round, none in
-                                           the second)
-Banned instances left                      0 of 345,459 instances
-Standard-cell area                         +141,070 um2 (+10.8%), swaps and
+Hold buffers added                         396 (300 before routing, 90 in
+                                           the first repair round, 6 in the
+                                           second)
+Banned instances left                      0 of 345,493 instances
+Standard-cell area                         +141,491 um2 (+10.8%), swaps and
                                            repair together
 ========================================== ===================================
 
@@ -332,7 +333,7 @@ themselves. ``eco.tcl`` writes the registers to
 every bit changed, and appends the moved buffers. ``eco/frozen_except.py``
 turns the list into ``build/tfe_eco/frozen_except.toml`` and stops if a name
 appears twice, and the configuration includes that file, so the list follows
-the frozen netlist of each build. In run signoff-6 the list held 272 names,
+the frozen netlist of each build. In run signoff-8 the list held 272 names,
 for the 765 registers and the 3 buffers.
 
 ==============================================================================
@@ -363,63 +364,68 @@ Sign-off, all other      Every check of the frozen design, on the same
 Figures
 ==============================================================================
 
-The ECO was last run on the frozen database of run signoff-6, as part of
-``make signoff`` in a clean clone of commit 58ad96e. The figures of both
+The ECO was last run on the frozen database of run signoff-8, as part of
+``make signoff`` in a clean clone of commit b644a95. The figures of both
 levels are listed below, each column headed by the run that gave it. The
 ECO is judged with the late rules.
 
 ================================ =========== =========== ======================
 Figure                           Frozen,     ECO,        Limit
-                                 signoff-6   signoff-6
+                                 signoff-8   signoff-8
 ================================ =========== =========== ======================
 Sign-off verdict                 PASS, 28    PASS, 29    SIGNOFF PASS
-                                 checks
-Setup slack, worst (ns)          +0.228      +0.214      >= 0
-Hold slack, worst (ns)           +0.047      +0.100      >= 0
-Clock skew, sign-off (ns)        0.433       0.362
-Clock skew, own report (ns)      0.467       0.380       <= 0.6
-Latest sink, own report (ns)     2.589       2.643       <= 3.0
-SRAM clock lead (ns)             0.04 to     -0.015 to   about 0.2
-                                 0.20        0.152
-Port skew (ns)                   0.267       0.167       <= 0.5
-Clock-pin slew, typical (ps)     125.7       132.7       <= 150
-Worst capacitance (fF of 64)     45.3        47.6        Liberty limits
-IR drop (%)                      0.078       0.081       <= 3
+                                 checks      checks
+Setup slack, worst (ns)          +0.228      +0.156      >= 0
+Hold slack, worst (ns)           +0.097      +0.102      >= 0
+Clock skew, sign-off (ns)        0.403       0.365
+Clock skew, own report (ns)      0.467       0.383       <= 0.6
+Latest sink, own report (ns)     2.589       2.628       <= 3.0
+SRAM clock lead (ns)             0.018 to    -0.028 to   about 0.2
+                                 0.197       0.159
+Port skew (ns)                   0.266       0.168       <= 0.5
+Clock-pin slew, typical (ps)     125.7       132.4       <= 150
+Worst capacitance (fF of 64)     46.7        61.9        Liberty limits
+IR drop (%)                      0.078       0.079       <= 3
 Power, workload (mW)             66.8        67.8
-Standard-cell area (um2)         1,303,989   1,445,059
-Utilisation, routed (%)          51.68       53.58
+Standard-cell area (um2)         1,304,256   1,445,747
+Utilisation, routed (%)          51.68       53.59
 Die area (um2)                   7,531,342   7,531,342   7,531,000 to 7,531,700
-Banned instances                 45,494      0           0 after the ECO
+Banned instances                 45,495      0           0 after the ECO
 DRC, LVS                         clean       clean       clean
 ================================ =========== =========== ======================
 
 The SRAM clock lead is counted from the SRAM clock pin to the mean arrival
 at the registers, in the project's clock report. After the ECO the three
-guard SRAMs are clocked 0.015 ns after the register mean to 0.005 ns before
-it, and the others 0.065 to 0.152 ns before it. The lead serves the read
-path, whose data leave the SRAM after its clock. The guard SRAMs do not need
-it at this level: sign-off under the late rules reads +0.626 ns of setup on
-their read paths into the ``rdata`` registers at the slow corner, at least
-+6.72 ns of setup at their inputs, and at least +0.254 ns of hold at their
-inputs at the fast corner.
+guard SRAMs are clocked 0.012 to 0.028 ns after the register mean, and the
+others 0.069 to 0.159 ns before it. The lead serves the read path, whose data
+leave the SRAM after its clock. The guard SRAMs do not need it at this level:
+sign-off under the late rules reads +0.576 ns of setup on their read paths
+into the ``rdata`` registers at the slow corner, at least +6.76 ns of setup
+at their inputs, and at least +0.248 ns of hold at their inputs at the fast
+corner.
+
+The worst capacitance after the ECO, 61.9 fF at ``u_matrix0.u_macro/A_DOUT[25]``,
+is 2.1 fF under the limit. The repair buffers SRAM outputs over 48 fF
+before its last reroute, and an output whose net that reroute lengthens is
+judged only by the limit check after it.
 
 The timing along the ECO's steps in the same run is listed below. Setup and
 hold are the worst slacks over both corners of one flow session, in ns,
 except in the last row, which gives the sign-off command's figures.
 
 =========================== ==================== ================ ==============
-Stage, signoff-6            Parasitics           Setup            Hold
+Stage, signoff-8            Parasitics           Setup            Hold
 =========================== ==================== ================ ==============
-Routed, late rules          extraction           +0.945           -0.355
+Routed, late rules          extraction           +0.938           -0.355
 Repaired                    placement estimate   +0.158           +0.051
-Globally routed             global route         -0.646           -0.066
-First repair round          extraction           +0.214           +0.100
-Second repair round         extraction           -0.069           +0.100
-Sign-off, late rules        extraction           +0.214           +0.100
+Globally routed             global route         -0.691           -0.009
+First repair round          extraction           +0.138           +0.102
+Second repair round         extraction           +0.156           +0.102
+Sign-off, late rules        extraction           +0.156           +0.102
 =========================== ==================== ================ ==============
 
-The -0.069 ns of the second round is a path from ``scan_en`` to the scan
-enables of the ring FIFO registers, under the set_max_delay that the flow
-gives ``scan_en``, because the flow leaves ``scan_en`` free for hold repair.
+The flow times ``scan_en`` under a set_max_delay, because it leaves
+``scan_en`` free for hold repair. In run signoff-6 the second round read
+-0.069 ns on such a path, into the scan enables of the ring FIFO registers.
 Sign-off holds ``scan_en`` at 0 in the func mode and times it at 20 MHz in
 the shift mode, and passes both.

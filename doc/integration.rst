@@ -17,12 +17,12 @@ supply pins are on TopMetal1, and TopMetal2 above the block belongs to the
 chip. The block is handed over at two levels, the frozen design and the late
 kit ECO, with the same outline, SRAMs and pins.
 
-Figures marked signoff-6 are from run signoff-6, a ``make signoff`` from a
-clean clone of commit 58ad96e (``runs/21_signoff_sixth.rst``). Figures
-marked handoff-1 are from the hand-off views of the frozen database of that
-build (``runs/19_handoff_views.rst``). This is release 1.0 of the block,
-whose databases are those of signoff-6 and whose sign-off under the release
-bars is runs release-1 (frozen) and release-2 (ECO), both SIGNOFF PASS.
+Figures marked signoff-8 are from run signoff-8, a ``make signoff`` from a
+clean clone of commit b644a95 (``runs/22_signoff_eighth.rst``), and from the
+hand-off views that it built of the frozen database. This is release 1.0 of
+the block, whose databases are those of signoff-8 and whose sign-off under
+the release bars is runs release-3 (frozen) and release-4 (ECO), both
+SIGNOFF PASS.
 
 ==============================================================================
 Outline and macros
@@ -37,7 +37,7 @@ Die                 3,354.24 x 2,245.32           (0, 0)
 Core                3,334.08 x 2,222.64           (10.08, 11.34)
 =================== ============================= ============================
 
-The ten SRAMs are placed as listed below (handoff-1). Positions are the lower
+The ten SRAMs are placed as listed below (signoff-8). Positions are the lower
 left corners of the macros' outlines in the block's coordinates. Every SRAM has
 its pins on one long edge, which faces the logic: down in R0, up in MX.
 
@@ -76,7 +76,7 @@ Pin order
 Pins are placed by edge. ``pin_order.csv`` is handed over with the views and
 lists every port with its edge, layer, centre (``x_um``, ``y_um``) and width
 along the edge (``width_um``), and one row for each TopMetal1 strap of the
-supplies. The edges are summarised below (handoff-1).
+supplies. The edges are summarised below (signoff-8).
 
 ========= ======= ========= ==================================================
 Edge      Pins    Layer     Ports
@@ -130,8 +130,8 @@ pins. Static IR drop is judged with voltage sources where those straps cross
 the pins, at a TopMetal2 pitch of 180 um for each net, with VDD at
 y = 45 + 180k um and VSS at y = 135 + 180k um (``scripts/power_sources.py``,
 written to ``signoff/tfe_power.toml``). The block is signed off at 3% drop per
-rail. In signoff-6 the block's own drop was 0.078% (frozen) and 0.081%
-(ECO), so it uses 2.6% and 2.7% of the chip's 3% budget, and the chip grid
+rail. In signoff-8 the block's own drop was 0.078% (frozen) and 0.079%
+(ECO), so it uses 2.6% of the chip's 3% budget at both levels, and the chip grid
 may use the rest. The drops of the chip grid and of the block add. A wider TopMetal2
 pitch, or straps that do not reach every crossing, means the block must be
 checked again.
@@ -158,22 +158,22 @@ corner. In ``shift`` mode both clocks run at 20 MHz.
 
 The insertion delay as built is listed below, from the clock port to every
 register and SRAM clock pin, without derates and with an ideal edge at the
-port (handoff-1, the models' clock tree path arcs).
+port (signoff-8, the models' clock tree path arcs).
 
 =============== ========================= ========================= ==========
 Clock           Slow                      Typical                   Fast
 =============== ========================= ========================= ==========
-``core_clk``    1.707 to 2.152 ns         1.129 to 1.566 ns         0.795 to
+``core_clk``    1.707 to 2.152 ns         1.129 to 1.565 ns         0.795 to
                                                                     1.196 ns
 ``ring_clk``    0.309 to 0.466 ns         0.198 to 0.311 ns         0.138 to
                                                                     0.224 ns
 =============== ========================= ========================= ==========
 
 The spread includes the SRAM clock pins, which the tree leads on purpose. The
-sign-off figures of the tree in signoff-6 were a skew of 0.433 ns (frozen) and
-0.362 ns (ECO) over the registers, 0.467 ns and 0.380 ns with the SRAMs in the
-project's clock report, a latest sink of 2.589 ns and 2.643 ns there (slow,
-with derates), and registers on port paths within 0.267 ns and 0.167 ns of
+sign-off figures of the tree in signoff-8 were a skew of 0.403 ns (frozen) and
+0.365 ns (ECO) over the registers, 0.467 ns and 0.383 ns with the SRAMs in the
+project's clock report, a latest sink of 2.589 ns and 2.628 ns there (slow,
+with derates), and registers on port paths within 0.266 ns and 0.168 ns of
 the mean. The limits are 3.0 ns insertion and 0.6 ns skew.
 
 Port budgets count from the mean clock arrival at the registers, so the chip
@@ -233,7 +233,7 @@ Scan
 
 Scan flops are swapped in and stitched by the flow, by location, with each
 reset synchroniser's two stages kept together and no chain ending on a first
-stage. The chains are listed below (handoff-1).
+stage. The chains are listed below (signoff-8).
 
 ======== =================== ==================== ============ ===========
 Chains   Input               Output               Clock        Flops
@@ -289,17 +289,17 @@ South     ``scan_``    core or  20% of the   20% of the   tester timing
                        ring     period       period
 ========= ============ ======== ============ ============ =====================
 
-The clock references of handoff-1 are listed below.
+The clock references of signoff-8 are listed below.
 
 =========== ============================================ ======================
 Clock       Reference register clock pin                 Mean arrival, slow and
                                                          fast, with derates
 =========== ============================================ ======================
-core_clk    ``u_matrix1.rdata[7]$_DFFE_PP_/CLK``         2.208 ns, 1.031 ns
+core_clk    ``u_matrix1.rdata[11]$_DFFE_PP_/CLK``        2.209 ns, 1.032 ns
 ring_clk    ``u_ring.held_data[63]$_SDFFE_PP0P_/CLK``    0.610 ns, 0.263 ns
 =========== ============================================ ======================
 
-Each reference lies within 3.3 ps of its clock's mean at both corners. The
+Each reference lies within 3.7 ps of its clock's mean at both corners. The
 ``shift`` SDC uses the same registers.
 
 ``tod_`` must be synchronous to ``core_clk``. ``tod_pps`` is a one-cycle pulse
@@ -438,7 +438,7 @@ data input's driver into that input's setup and hold, where the chip's timer
 adds its own driver again. ``make handoff`` times the netlist with each
 corner's SPEF in OpenSTA, one corner to a session, and fails when any arc of
 that corner's model differs from the block's own timing by more than 10 ps.
-In handoff-1 the largest difference was 4.1 ps (slow, ``ifft_ready``), and a
+In signoff-8 the largest difference was 4.1 ps (slow, ``ifft_ready``), and a
 slow model written with the clock ports' driver left in was rejected on all
 1,046 arcs, 287.5 ps off.
 
@@ -448,7 +448,7 @@ What the models leave out is listed below.
   the hand-off netlist, SPEF and ``climate_tfe_shift.sdc``.
 * A clock-to-output arc carries the latest arrival only, and the timer uses
   it for hold too. The earliest arrival at an output was up to
-  0.4 ps earlier in handoff-1, so hold at the chip's registers that the
+  0.4 ps earlier in signoff-8, so hold at the chip's registers that the
   block's outputs reach must keep that margin, or be judged on the netlist.
 * The arcs hold no derate, clock uncertainty or port budget. The chip applies
   its own.
@@ -469,7 +469,7 @@ Antennas
 
 The abstract states the antenna areas of every signal pin, from the kit's cell
 LEF and the cells on the pin's net in the routed design. They are listed below
-(handoff-1).
+(signoff-8).
 
 ==================== ====== ====================== ===========================
 Pins                 Count  Area (um2)             Source
