@@ -209,3 +209,13 @@ every clock gate passes the clock while ``scan_en`` is high and that a gated
 register captures then. Neither is written, for the reasons in the table, and
 the bench is unchanged there. Gatesim was not run, so whether the new recovery
 check passes on the netlists is not known yet.
+
+Run signoff-8
+=============
+
+``make signoff`` of b644a95 (run signoff-8) drew the same 30 and 20 mutants
+as cov-4 and cov-5 with the same bench, and got the same verdicts: 26 of 30
+caught over all modules and 16 of 20 in control logic, with survivors 8, 16,
+21 and 22 and control survivors 95, 96, 106 and 109. Lines were at 98.4% and
+branches at 96.3%. Gatesim passed on the netlists of both levels with the
+recovery check in the bench, in the same run.
