@@ -54,6 +54,7 @@ release-1   58ad96e     ``signoff run --release`` on signoff-6,       SIGNOFF PA
 release-2   58ad96e     ``signoff run --release`` on signoff-6,       SIGNOFF PASS, 30 checks under the late
                         ECO level                                     rules, nothing open
 lock-3      b644a95     ``signoff run --only lock`` in the checkout   passes
+ci-12       78e4aca     ``.ci/run`` on a clean clone, empty HOME      passes in 15 min 45 s
 release-3   b644a95     ``signoff run --release`` on signoff-8,       SIGNOFF PASS, 29 checks, nothing open
                         frozen level
 release-4   b644a95     ``signoff run --release`` on signoff-8,       SIGNOFF PASS, 30 checks under the late

@@ -140,8 +140,8 @@ views from `$FLOW_HOME/platforms/ihp-sg13g2`; run-time copies go under build/.
 The test command, which CI runs, is `.ci/run` (it calls `make ci`: the
 function checks of `signoff run` with coverage and mutants, the flow through
 global placement with its floorplan check, the four-state run with its bad
-case, and the early sign-off on the placed database; 19 minutes on a clean
-clone in run ci-11, beside three layout builds). Other targets:
+case, and the early sign-off on the placed database; 15 min 45 s on a clean
+clone in run ci-12, with the machine otherwise idle). Other targets:
 
 | Target | Does |
 |---|---|
