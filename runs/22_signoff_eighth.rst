@@ -28,8 +28,8 @@ The project's own checks passed on both levels: the clock report, the
 utilisation and aspect check, the scan shift simulation through 17 chains,
 each check's bad input, the four-state run and its bad case, the banned-cell
 count, the netlist name check, and the hand-off views of both levels with
-their pin order, abstract, antenna, SDC and model checks and the bad inputs
-of each.
+their pin order, abstract, antenna, SDC and model checks. The bad input of
+each view check was run on the frozen level's views.
 
 2. Third repair round
 =====================

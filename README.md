@@ -72,7 +72,7 @@ recorded in signoff-8.
 | After ECO: frozen ports, pins, outline, logic, clock tree | unchanged | passes, with 765 registers behind the remapped cells and the 3 moved tree buffers excepted (272 names) | signoff-8, b644a95 |
 | After ECO: scan shift | all chains | 17 chains flush | signoff-8, b644a95 |
 | After ECO: DRC, LVS | clean | clean; SIGNOFF PASS, 29 checks | signoff-8, b644a95 |
-| Hand-off views, both levels | own checks pass | every view check passes at both levels, and each check rejects its bad input | signoff-8, b644a95 |
+| Hand-off views, both levels | own checks pass | every view check passes at both levels, and each check rejects its bad input (run on the frozen views) | signoff-8, b644a95 |
 
 ## Closed and open
 
