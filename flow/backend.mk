@@ -170,6 +170,10 @@ signoff-scripts-fail: $(B)/final.odb $(B)/final.v
 	GOOD_ODB=$(B)/final.odb BAD_NETLIST=$(BAD)/broken_chain.v $(OPENROAD) tests/cases/bad_scan_chain.tcl > $(BAD)/bad_scan_chain.log 2>&1
 	! scripts/scan_shift_sim.sh $(BAD)/broken_chain.v $(B)/reports/scan_chains.txt $(BAD)/scan_shift > $(BAD)/scan_shift.log 2>&1
 	grep -q "^SCAN FAIL  chain 3 " $(BAD)/scan_shift.log
+	GOOD_ODB=$(B)/final.odb SCAN_CHAINS=$(B)/reports/scan_chains.txt BAD_CHAINS=$(BAD)/gated_chains.txt \
+	  BAD_NETLIST=$(BAD)/inverted_gate.v $(OPENROAD) tests/cases/bad_clock_gate.tcl > $(BAD)/bad_clock_gate.log 2>&1
+	! scripts/scan_shift_sim.sh $(BAD)/inverted_gate.v $(B)/reports/scan_chains.txt $(BAD)/scan_shift_gate > $(BAD)/scan_shift_gate.log 2>&1
+	sed -n 's/^SCAN FAIL  chain \([0-9]*\) .*/\1/p' $(BAD)/scan_shift_gate.log | diff - $(BAD)/gated_chains.txt
 	@echo "signoff-scripts-fail: every own check rejected its bad input"
 
 # ----------------------------------------------------------------------------
