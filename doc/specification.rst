@@ -347,6 +347,14 @@ write goes first at every memory, and each packet that ends in it adds six
 cycles for its query and commit slots. A column that waits behind the job of
 another column is not bound by this figure.
 
+Within the bound, the recovery time depends on the cycles on which the
+column's packets arrive, because of the operation slots, and on W only
+through ceil(W / 2). Two columns whose W give the same ceil(W / 2) therefore
+have exactly the same recovery time for the same k when each follows a core
+reset and the first and last words of every packet are taken on the same
+cycles counted from the reset. The shorter parity packet then holds
+``tun_tvalid`` low ahead of its last word for one cycle per missing word.
+
 When ``ptr`` stands at a missing SN, reassembly waits. It skips the SN, counts
 a loss, and closes the column if the SN was the column's last, as soon as one
 of these holds:
@@ -1044,6 +1052,12 @@ so the flip-flops take their resets from the pins and shifting never resets the
 core. In ``shift`` both ``scan_en`` and ``scan_mode`` are 1 by case analysis,
 and in ``func`` both are 0. A scan shift simulation flushes every chain, and a
 four-state Icarus run shows that no control output is unknown after reset.
+The flush also shows that each clock gate passes the clock while ``scan_en``
+is high: its flops sit on chains, and a netlist in which the gate's test
+enable is inverted must fail the flush on exactly the chains that hold them.
+In the RTL ``scan_en`` reaches only the clock gate's test enable, and every
+register behind the gate also has a functional enable, so the testbench,
+which works at the ports, cannot see the test enable.
 
 ==============================================================================
 Verification
@@ -1092,7 +1106,9 @@ workload       line-rate bursts with losses, a full bootstrap and the first
                activity for power
 recovery       a full 4 by 4 matrix at line rate with a loss in every column
                and parity at the latest guaranteed point, late parity from a
-               closed column, two losses in a column
+               closed column, two losses in a column, and two pairs of
+               columns after core resets whose W share ceil(W / 2) and
+               must give the same recovery time
 reorder        packets reordered within the window, packets 16 to 31 ahead,
                duplicates, old packets, an outage of 32 or more that
                resynchronises

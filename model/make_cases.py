@@ -154,6 +154,16 @@ class Stream:
             if r["sn"] not in skip:
                 self.send(r["raw"])
 
+    def send_with_gap(self, raw, gap):
+        """Sends a packet with tun_tvalid low for gap cycles ahead of its last word."""
+        words = tm.words_of(raw)
+        for k, (value, keep) in enumerate(words):
+            if k == len(words) - 1 and gap:
+                self.lines.append((OP_IDLE, 0, gap))
+            self.lines.append((OP_LAST if k == len(words) - 1 else OP_WORD, keep, value))
+        self.model.packet(raw, len(words) + gap)
+        self.flush()
+
     def filler(self):
         """One-word packet sent after every core reset: the ingress drops it whole."""
         self.send(bytes(8))
@@ -203,6 +213,21 @@ class Stream:
         self.model.discard_first = False
         self.model.emitted = []
         self.reassembly = tm.Reassembly(counters)
+
+    def reset_at_wait(self, number):
+        """Core reset while the stream stands at wait number between packets."""
+        self.wait(number)
+        self.phases.append((self.reassembly.baseband, self.model.counters))
+        counters = tm.TunnelCounters()
+        self.model.counters = counters
+        self.model.reset()
+        self.model.column_wait = tm.TUNNEL_WAIT_RESET
+        self.model.emitted = []
+        self.reassembly = tm.Reassembly(counters)
+        self.filler()
+
+    def counter_blocks(self):
+        return [counter_block(counters) for _, counters in self.phases] + [counter_block(self.counters())]
 
     def baseband_lines(self):
         lines = []
@@ -495,8 +520,42 @@ def run_recovery():
     stream.send_all(current, skip=[base + 3, base + 7, base + 11, base + 15])
     stream.idle(500)
 
-    registers = [counter_block(stream.counters())]
-    write_case("recovery", stream, registers, params=[LONG_WAIT, 40])
+    # Pairs of columns rebuilt after a core reset, the parity word counts of a
+    # pair sharing ceil(W / 2)
+    pairs = []
+    number = 2
+    for words in ((61, 62), (103, 104)):
+        for parity_words in words:
+            stream.reset_at_wait(number)
+            pairs.append(column_after_reset(stream, 0x4000 + 0x40 * number, parity_words, max(words)))
+            number += 1
+
+    write_case("recovery", stream, stream.counter_blocks(), params=[LONG_WAIT, 40] + pairs)
+
+
+def column_after_reset(stream, base, parity_words, longest):
+    """A full matrix, then a loss in row 2 of the next matrix's column 0.
+
+    Everything but the lost packet and the parity is the same for every
+    parity_words, SNs aside. The lost packet is the longest of its column, so
+    it sets W. A parity shorter than longest words leaves a gap ahead of its
+    last word, so the first and last words of every packet land on the same
+    cycles after the reset. Returns the lost SN.
+    """
+    rng = random.Random(21)
+    source = Source(110, base)
+    stream.send_all(source.group(sizes_of(rng, 16, 64, 256)))
+    stream.idle(300)
+    rows = source.group(sizes_of(rng, 8, 64, 256))
+    filling = random.Random(base)
+    inner = bytes(filling.getrandbits(8) for _ in range(8 * parity_words - 40))
+    lost = source.group([8 * parity_words], specials=[(tm.PORT_BASEBAND + 9, inner)])
+    rest = source.group(sizes_of(rng, 4, 64, 256))
+    stream.send_all(rows + rest)
+    stream.idle(600)
+    stream.send_with_gap(source.parity(base + 16), longest - parity_words)
+    stream.idle(1500)
+    return lost[0]["sn"]
 
 
 def run_reorder():
