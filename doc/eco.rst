@@ -406,8 +406,16 @@ corner.
 
 The worst capacitance after the ECO, 61.9 fF at ``u_matrix0.u_macro/A_DOUT[25]``,
 is 2.1 fF under the limit. The repair buffers SRAM outputs over 48 fF
-before its last reroute, and an output whose net that reroute lengthens is
-judged only by the limit check after it.
+before its last reroute, and an output whose net that reroute loads more is
+judged only by the limit check after it. This net was traced in the
+databases of signoff-8. It runs from the SRAM pin to one NAND2 input, about
+216 um in every ECO step, and the flow's extraction before the second repair
+round gave it 30.9 fF of wire at the slow corner, so it was not buffered.
+That round's reroute moved its 173 um run on Metal3 from y = 1,856.40 um to
+runs at y = 1,854.30 and 1,853.04 um, and changed its length by 2.5 um only;
+the extracted wire capacitance rose to 56.4 fF, as in sign-off's extraction.
+The load follows the neighbours of the track that the last reroute picks, so
+a threshold judged on the route before it does not bound it.
 
 The timing along the ECO's steps in the same run is listed below. Setup and
 hold are the worst slacks over both corners of one flow session, in ns,

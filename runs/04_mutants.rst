@@ -219,3 +219,88 @@ caught over all modules and 16 of 20 in control logic, with survivors 8, 16,
 21 and 22 and control survivors 95, 96, 106 and 109. Lines were at 98.4% and
 branches at 96.3%. Gatesim passed on the netlists of both levels with the
 recovery check in the bench, in the same run.
+
+Survivor 16 at the netlist
+==========================
+
+The bench cannot answer survivor 16. The sign-off command's bench rules keep
+the testbench at the ports of ``dut``, and its mutants are drawn from the RTL
+as Yosys reads it, without assertions, so an assertion on ``gated_clk``
+inside the RTL would not count either. At the ports the mutant does nothing:
+``scan_en`` reaches only the test enable of the one clock gate
+(``u_bootstrap.u_clock_gate.u_gate``), and every register behind the gate
+also has a functional enable, so a free and a gated clock give the same
+outputs with ``scan_en`` at either level.
+
+The property itself, that a gate passes the clock while ``scan_en`` is high
+and that its flops capture then, is shown where ``scan_en`` high has a
+meaning: the scan shift simulation of the final netlist, which flushes every
+chain with ``scan_en`` and ``scan_mode`` at 1. The flops behind the gate sit
+on chains, so the flush passes only if the gate passes every shift edge.
+``tests/cases/bad_clock_gate.tcl`` puts an inverter ahead of pin ``SCE`` of
+every ``sg13g2_slgcp_1`` of the final database, which is survivor 16 at the
+netlist, follows each gate's clock through the tree to its flops, and lists
+the chains that hold them. ``make signoff-scripts-fail`` requires the flush
+to fail on exactly those chains. Run by hand with the files of commit
+d183c16 on the signoff-8 database, the gate clocks 2,007 flops, all on
+chains 4, 8, 12, 13 and 14, and the flush reported::
+
+    SCAN FAIL  chain 4 core_clk expected 657 flops, 472 mismatches, measured length 0
+    SCAN FAIL  chain 8 core_clk expected 657 flops, 468 mismatches, measured length 0
+    SCAN FAIL  chain 12 core_clk expected 657 flops, 437 mismatches, measured length 0
+    SCAN FAIL  chain 13 core_clk expected 658 flops, 472 mismatches, measured length 0
+    SCAN FAIL  chain 14 core_clk expected 657 flops, 451 mismatches, measured length 0
+    SCAN FAIL  5 of 17 chains broken
+
+The other twelve chains flushed. The mutant still counts as a survivor in the
+sign-off command's draw, which runs on the RTL.
+
+Run cov-6
+=========
+
+Run cov-6 answers survivor 8 with a differential test. The recovery time of
+a column has a fixed part that depends on the cycles on which its packets
+arrive, because of the operation slots, and on W only through ceil(W / 2),
+as the specification's recovery section now states. The recovery run ends
+with four core resets. After each one the stream sends a one-word filler, a
+full matrix, and then the next matrix with a loss in row 2 of column 0, the
+lost packet being the longest of its column so that it sets W. The four
+columns form two pairs, W = 61 and 62, and W = 103 and 104. A shorter parity
+packet holds ``tun_tvalid`` low ahead of its last word, so every packet's
+first and last words are taken on the same cycles after the reset, and the
+two columns of a pair must give the same word k on ``bb_`` after exactly the
+same number of cycles. The mutant adds two parity words where W mod 4 is 0
+or 1 (61 and 104), and the vectors are written by model/make_cases.py.
+
+The run was made in a clone holding the files of commit f48d0be::
+
+    signoff run signoff/tfe.toml -j 4 --only design,bench,coverage,mutants --out build/signoff/cov6
+
+The recovery run prints::
+
+    recovery pair: W 61 word 5 after 309 cycles, W 62 word 5 after 309 cycles
+    recovery pair: W 103 word 5 after 459 cycles, W 104 word 5 after 459 cycles
+    recovery time: 8 of 21 rebuilt columns timed, least margin 24 cycles
+
+and with ``job_parity_words[1]`` stuck at 1 in a copy of the RTL it ends in
+BENCH FAIL with::
+
+    ERROR [247044] recovery pair SN 16536 and 16600: W 61 word 5 after 315 cycles, W 62 word 5 after 309 cycles
+    ERROR [247044] recovery pair SN 16664 and 16728: W 103 word 5 after 459 cycles, W 104 word 5 after 465 cycles
+
+The draw is the same as that of cov-5, and mutant 8 is now caught by the
+recovery run::
+
+    lines: 98.363 % (at least 90), 2043 of 2077 covered
+    branches: 96.279 % (at least 90), 802 of 833 covered
+    all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
+    control: 80 % (at least 70), 16 of 20 caught (4 others proved equivalent)
+
+Before the alignment of first and last words was added, a pair aligned only
+on the parity's last word gave 303 against 309 and 477 against 459 cycles
+on the unchanged RTL, so the test needs both ends of every packet on the
+same cycles. With both aligned, the pairs 61/62, 103/104 and 63/64 gave equal
+times at 12, 6 and 6 arrival phases, and the mutant differed by 6 or 8
+cycles at every phase tried. These probes ran on scratch copies and were not
+kept. Survivors 16, 21 and 22 and control survivors 95, 96, 106 and 109
+remain for the reasons above.
