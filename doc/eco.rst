@@ -364,39 +364,44 @@ Sign-off, all other      Every check of the frozen design, on the same
 Figures
 ==============================================================================
 
-The ECO was last run on the frozen database of run signoff-8, as part of
-``make signoff`` in a clean clone of commit b644a95. The figures of both
-levels are listed below, each column headed by the run that gave it. The
-ECO is judged with the late rules.
+The ECO was last run on the frozen database of run signoff-10, as part of
+``make signoff`` in a clean clone of commit f48d0be, and before that in
+run signoff-8 (commit b644a95), whose frozen database differs from
+signoff-10's from the clock tree stage on (``runs/23_signoff_tenth.rst``).
+signoff-10 swapped 45,140 instances, remapped 352 and excepted the same 272
+names. The figures of both levels are listed below, each column headed by
+the run that gave it, and the text that follows gives those of signoff-8.
+The ECO is judged with the late rules.
 
-================================ =========== =========== ======================
-Figure                           Frozen,     ECO,        Limit
-                                 signoff-8   signoff-8
-================================ =========== =========== ======================
-Sign-off verdict                 PASS, 28    PASS, 29    SIGNOFF PASS
-                                 checks      checks
-Setup slack, worst (ns)          +0.228      +0.156      >= 0
-Hold slack, worst (ns)           +0.097      +0.102      >= 0
-Clock skew, sign-off (ns)        0.403       0.365
-Clock skew, own report (ns)      0.467       0.383       <= 0.6
-Latest sink, own report (ns)     2.589       2.628       <= 3.0
-SRAM clock lead (ns)             0.018 to    -0.028 to   about 0.2
-                                 0.197       0.159
-Port skew (ns)                   0.266       0.168       <= 0.5
-Clock-pin slew, typical (ps)     125.7       132.4       <= 150
-Worst capacitance (fF of 64)     46.7        61.9        Liberty limits
-IR drop (%)                      0.078       0.079       <= 3
-Power, workload (mW)             66.8        67.8
-Standard-cell area (um2)         1,304,256   1,445,747
-Utilisation, routed (%)          51.68       53.59
-Die area (um2)                   7,531,342   7,531,342   7,531,000 to 7,531,700
-Banned instances                 45,495      0           0 after the ECO
-DRC, LVS                         clean       clean       clean
-================================ =========== =========== ======================
+================================ =========== =========== =========== =========== ======================
+Figure                           Frozen,     ECO,        Frozen,     ECO,        Limit
+                                 signoff-10  signoff-10  signoff-8   signoff-8
+================================ =========== =========== =========== =========== ======================
+Sign-off verdict                 PASS, 28    PASS, 29    PASS, 28    PASS, 29    SIGNOFF PASS
+                                 checks      checks      checks      checks
+Setup slack, worst (ns)          +0.215      +0.194      +0.228      +0.156      >= 0
+Hold slack, worst (ns)           +0.096      +0.103      +0.097      +0.102      >= 0
+Clock skew, sign-off (ns)        0.414       0.337       0.403       0.365
+Clock skew, own report (ns)      0.539       0.422       0.467       0.383       <= 0.6
+Latest sink, own report (ns)     2.598       2.609       2.589       2.628       <= 3.0
+SRAM clock lead (ns)             0.185 to    0.143 to    0.018 to    -0.028 to   about 0.2
+                                 0.263       0.229       0.197       0.159
+Port skew (ns)                   0.267       0.173       0.266       0.168       <= 0.5
+Clock-pin slew, typical (ps)     131.0       132.2       125.7       132.4       <= 150
+Worst capacitance (fF of 64)     47.2        48.0        46.7        61.9        Liberty limits
+IR drop (%)                      0.077       0.080       0.078       0.079       <= 3
+Power, workload (mW)             66.8        67.8        66.8        67.8
+Standard-cell area (um2)         1,303,229   1,443,745   1,304,256   1,445,747
+Utilisation, routed (%)          51.67       53.56       51.68       53.59
+Die area (um2)                   7,531,342   7,531,342   7,531,342   7,531,342   7,531,000 to 7,531,700
+Banned instances                 45,492      0           45,495      0           0 after the ECO
+DRC, LVS                         clean       clean       clean       clean       clean
+================================ =========== =========== =========== =========== ======================
 
 The SRAM clock lead is counted from the SRAM clock pin to the mean arrival
-at the registers, in the project's clock report. After the ECO the three
-guard SRAMs are clocked 0.012 to 0.028 ns after the register mean, and the
+at the registers, in the project's clock report. In signoff-10 every SRAM
+leads the register mean by 0.143 to 0.229 ns after the ECO. In signoff-8,
+after the ECO, the three guard SRAMs are clocked 0.012 to 0.028 ns after the register mean, and the
 others 0.069 to 0.159 ns before it. The lead serves the read path, whose data
 leave the SRAM after its clock. The guard SRAMs do not need it at this level:
 sign-off under the late rules reads +0.576 ns of setup on their read paths

@@ -39,3 +39,7 @@ signoff-7,2026-12-23,eaa9f51,final,0.228,,0.047,0,,1303989,make signoff stopped 
 signoff-8,2026-12-24,b644a95,signoff,0.228,,0.097,0,0,1304256,make signoff from a clean clone; third repair round at the frozen level; SIGNOFF PASS 28 checks; own skew 0.467 ns; both flow margins met
 signoff-8-eco,2026-12-24,b644a95,signoff,0.156,,0.102,0,0,1445747,ECO in the same make signoff; SIGNOFF PASS 29 checks under the late rules; own skew 0.383 ns; 0 banned instances; worst SRAM output 61.9 fF of 64
 rebuild-3,2026-12-24,b644a95,final,0.228,,0.097,0,,1304256,make gds in a second clean clone beside signoff-8; every frozen stage file equal to signoff-8; ECO not built
+signoff-9,2026-12-24,d183c16,cts,,,,,,,make signoff stopped after the clock tree when the bench changed; stage files to 5_place equal to signoff-8; 6_cts.odb differs in one flop's orientation
+signoff-10,2026-12-24,f48d0be,signoff,0.215,,0.096,0,0,1303229,make signoff from a clean clone on this session's machine; SIGNOFF PASS 28 checks; own skew 0.539 ns; both flow margins met
+signoff-10-eco,2026-12-24,f48d0be,signoff,0.194,,0.103,0,0,1443745,ECO in the same make signoff; SIGNOFF PASS 29 checks under the late rules; own skew 0.422 ns; 0 banned instances; worst SRAM output 48.0 fF of 64
+rebuild-4,2026-12-24,f48d0be,final,0.215,,0.096,0,,1303229,make gds eco-gds in a second clean clone beside signoff-10; every stage file of both levels equal to signoff-10

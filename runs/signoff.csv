@@ -2,32 +2,32 @@ name,figure,value
 tfe,bench_cycles,827608
 tfe,bench_ingress_words_per_cycle,1
 tfe,bench_sample_interval_cycles,15
-tfe,cell_area_um2,1.30426e+06
+tfe,cell_area_um2,1.30323e+06
 tfe,core_area_um2,7.41046e+06
 tfe,die_area_um2,7.53134e+06
-tfe,excepted_endpoints,5350
+tfe,excepted_endpoints,5346
 tfe,exceptions,20
-tfe,hold_slack_ns,0.097439
+tfe,hold_slack_ns,0.095595
 tfe,max_delays_ns,99.645
 tfe,period_ns,9.645
-tfe,power_mw,66.7616
-tfe,setup_slack_ns,0.227896
+tfe,power_mw,66.7658
+tfe,setup_slack_ns,0.21487
 tfe,synth_cells,114001
-tfe,timed_endpoints,49823
-tfe,wire_length_um,3.81792e+06
+tfe,timed_endpoints,49821
+tfe,wire_length_um,3.81595e+06
 tfe_eco,bench_cycles,827608
 tfe_eco,bench_ingress_words_per_cycle,1
 tfe_eco,bench_sample_interval_cycles,15
-tfe_eco,cell_area_um2,1.44575e+06
+tfe_eco,cell_area_um2,1.44375e+06
 tfe_eco,core_area_um2,7.41046e+06
 tfe_eco,die_area_um2,7.53134e+06
-tfe_eco,excepted_endpoints,5350
+tfe_eco,excepted_endpoints,5346
 tfe_eco,exceptions,20
-tfe_eco,hold_slack_ns,0.101558
+tfe_eco,hold_slack_ns,0.103164
 tfe_eco,max_delays_ns,99.645
 tfe_eco,period_ns,9.645
-tfe_eco,power_mw,67.8231
-tfe_eco,setup_slack_ns,0.156024
+tfe_eco,power_mw,67.8133
+tfe_eco,setup_slack_ns,0.194128
 tfe_eco,synth_cells,114001
-tfe_eco,timed_endpoints,49823
-tfe_eco,wire_length_um,3.89228e+06
+tfe_eco,timed_endpoints,49821
+tfe_eco,wire_length_um,3.89393e+06
