@@ -17,12 +17,17 @@ supply pins are on TopMetal1, and TopMetal2 above the block belongs to the
 chip. The block is handed over at two levels, the frozen design and the late
 kit ECO, with the same outline, SRAMs and pins.
 
-Figures marked signoff-8 are from run signoff-8, a ``make signoff`` from a
-clean clone of commit b644a95 (``runs/22_signoff_eighth.rst``), and from the
-hand-off views that it built of the frozen database. This is release 1.0 of
-the block, whose databases are those of signoff-8 and whose sign-off under
-the release bars is runs release-3 (frozen) and release-4 (ECO), both
-SIGNOFF PASS.
+Release 1.0 of the block is the databases of run signoff-10, a ``make
+signoff`` from a clean clone of commit f48d0be (``runs/23_signoff_tenth.rst``),
+whose sign-off under the release bars is runs release-5 (frozen) and
+release-6 (ECO), both SIGNOFF PASS. Figures marked signoff-10 are from that
+run and the hand-off views that it built. Figures marked signoff-8 are from
+run signoff-8 (commit b644a95) and were not measured again. Its floorplan,
+power grid and placement databases are equal byte for byte to those of
+signoff-10, so the outline, pins and SRAM positions are the same, and its
+databases differ from the clock tree stage on, where one flip-flop was
+mirrored otherwise on another machine. Its timing figures therefore differ
+from the release's by a few tens of picoseconds at most.
 
 ==============================================================================
 Outline and macros
@@ -130,8 +135,8 @@ pins. Static IR drop is judged with voltage sources where those straps cross
 the pins, at a TopMetal2 pitch of 180 um for each net, with VDD at
 y = 45 + 180k um and VSS at y = 135 + 180k um (``scripts/power_sources.py``,
 written to ``signoff/tfe_power.toml``). The block is signed off at 3% drop per
-rail. In signoff-8 the block's own drop was 0.078% (frozen) and 0.079%
-(ECO), so it uses 2.6% of the chip's 3% budget at both levels, and the chip grid
+rail. In signoff-10 the block's own drop was 0.077% (frozen) and 0.080%
+(ECO), so it uses 2.7% of the chip's 3% budget at both levels, and the chip grid
 may use the rest. The drops of the chip grid and of the block add. A wider TopMetal2
 pitch, or straps that do not reach every crossing, means the block must be
 checked again.
@@ -170,11 +175,11 @@ Clock           Slow                      Typical                   Fast
 =============== ========================= ========================= ==========
 
 The spread includes the SRAM clock pins, which the tree leads on purpose. The
-sign-off figures of the tree in signoff-8 were a skew of 0.403 ns (frozen) and
-0.365 ns (ECO) over the registers, 0.467 ns and 0.383 ns with the SRAMs in the
-project's clock report, a latest sink of 2.589 ns and 2.628 ns there (slow,
-with derates), and registers on port paths within 0.266 ns and 0.168 ns of
-the mean. The limits are 3.0 ns insertion and 0.6 ns skew.
+sign-off figures of the tree in signoff-10 were a skew of 0.414 ns (frozen)
+and 0.337 ns (ECO) over the registers, 0.539 ns and 0.422 ns with the SRAMs
+in the project's clock report, a latest sink of 2.598 ns and 2.609 ns there
+(slow, with derates), and registers on port paths within 0.267 ns and
+0.173 ns of the mean. The limits are 3.0 ns insertion and 0.6 ns skew.
 
 Port budgets count from the mean clock arrival at the registers, so the chip
 must add the block's insertion delay when it budgets the paths to the
@@ -289,17 +294,20 @@ South     ``scan_``    core or  20% of the   20% of the   tester timing
                        ring     period       period
 ========= ============ ======== ============ ============ =====================
 
-The clock references of signoff-8 are listed below.
+The clock references of signoff-10 are listed below.
 
-=========== ============================================ ======================
-Clock       Reference register clock pin                 Mean arrival, slow and
-                                                         fast, with derates
-=========== ============================================ ======================
-core_clk    ``u_matrix1.rdata[11]$_DFFE_PP_/CLK``        2.209 ns, 1.032 ns
-ring_clk    ``u_ring.held_data[63]$_SDFFE_PP0P_/CLK``    0.610 ns, 0.263 ns
-=========== ============================================ ======================
+=========== ================================================ ==================
+Clock       Reference register clock pin                     Mean arrival, slow
+                                                             and fast, with
+                                                             derates
+=========== ================================================ ==================
+core_clk    ``u_tunnel.u_ingress.fifo_keep[7][0]$_DFFE_PP_``  2.211 ns, 1.032 ns
+            ``/CLK``
+ring_clk    ``u_ring.held_data[63]$_SDFFE_PP0P_/CLK``        0.611 ns, 0.263 ns
+=========== ================================================ ==================
 
-Each reference lies within 3.7 ps of its clock's mean at both corners. The
+In signoff-8 the ``core_clk`` reference was ``u_matrix1.rdata[11]``, each
+within 3.7 ps of its clock's mean. The
 ``shift`` SDC uses the same registers.
 
 ``tod_`` must be synchronous to ``core_clk``. ``tod_pps`` is a one-cycle pulse
@@ -438,9 +446,9 @@ data input's driver into that input's setup and hold, where the chip's timer
 adds its own driver again. ``make handoff`` times the netlist with each
 corner's SPEF in OpenSTA, one corner to a session, and fails when any arc of
 that corner's model differs from the block's own timing by more than 10 ps.
-In signoff-8 the largest difference was 4.1 ps (slow, ``ifft_ready``), and a
-slow model written with the clock ports' driver left in was rejected on all
-1,046 arcs, 287.5 ps off.
+In signoff-10 the largest difference was 3.9 ps (slow, ``duc_i[1]``). In
+signoff-8 it was 4.1 ps, and a slow model written with the clock ports'
+driver left in was rejected on all 1,046 arcs, 287.5 ps off.
 
 What the models leave out is listed below.
 

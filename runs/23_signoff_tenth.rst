@@ -44,8 +44,8 @@ modules and 16 of 20 in control logic, as in cov-6.
 
 signoff-10 and rebuild-4 are equal byte for byte in every stage file of both
 levels, through both GDS files. signoff-9, signoff-10 and rebuild-4, all
-built in this session, gave the same 6_cts.odb (SHA-256 5037bc10aa910b52).
-signoff-8 and rebuild-3, built on the machine of the previous session, gave
+built on one machine, gave the same 6_cts.odb (SHA-256 5037bc10aa910b52).
+signoff-8 and rebuild-3, built on another machine, gave
 7fe13a03211eb616, and every later stage file differs from there. The two
 clock tree databases have the same instances, locations and connections,
 and differ in the orientation of one flip-flop, the same one that parted
@@ -57,8 +57,8 @@ The stage ends with ``optimize_mirroring``. The half-perimeter wire length of
 the flop's six nets, counted in database units from the pin positions of
 the signoff-10 database, is 283,222 with MX and 284,090 with R180, so the
 choice is not an exact tie on that measure. Both machines were AMD EPYC
-processors; this session's is family 25, model 1, with AVX2 and without
-AVX-512. The previous session's model was not recorded. The thread count
+processors; that of signoff-10 is family 25, model 1, with AVX2 and without
+AVX-512. The other machine's model was not recorded. The thread count
 is 8 in every build. The flow therefore repeats exactly on one machine, and
 two machines gave two results. The cause inside the step was not isolated,
 and no change was made to the flow.
@@ -144,8 +144,29 @@ earliest an SRAM clock pin at 2.059 ns, so the wider figure comes from the
 SRAMs, which now lead the register mean by 0.185 to 0.263 ns, against 0.018
 to 0.197 ns in signoff-8. The sign-off figure is 0.414 ns.
 
-6. Not run
+6. Release and other runs
+=========================
+
+The release runs read the databases of signoff-10 in its clone::
+
+    signoff run signoff/tfe.toml --release -j 4 --out build/signoff/release-tfe
+    signoff run signoff/tfe_eco.toml --release -j 4 --out build/signoff/release-eco \
+      -D eco=build/tfe_eco -D database=build/tfe_eco/final.odb -D start=build/tfe/final.odb
+
+They ended ``SIGNOFF PASS tfe: 29 passed`` (release-5) and ``SIGNOFF PASS
+tfe_eco: 30 passed`` (release-6), with the goals passed and nothing open.
+The lock was compared in the project's own checkout with the frozen
+configuration (lock-4, PASS). The ECO configuration cannot be read there
+without the ECO's build outputs, and the limits it includes are the same
+files. CI passed on a clean clone of f48d0be with an empty HOME in
+13 min 52 s (ci-13), beside release-6. Before signoff-10, the new bench
+passed gatesim on the frozen netlists of signoff-8 (bench-4).
+
+7. Not run
 ==========
 
-The lock was not compared, since the clone has no locked copy beside it;
-the limits are unchanged since lock-3. The strict antenna deck was not run.
+In the sign-off run the lock is not applicable, since the clone has no locked
+copy beside it. The release runs note that the kit's extra rules were not
+run, since the design has over 10,000 cells. The strict antenna deck was
+not run. The cause of the clock tree difference between the two machines was
+not isolated, and the flow's ``scan_en`` path after the ECO was not repaired.

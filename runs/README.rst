@@ -59,6 +59,18 @@ release-3   b644a95     ``signoff run --release`` on signoff-8,       SIGNOFF PA
                         frozen level
 release-4   b644a95     ``signoff run --release`` on signoff-8,       SIGNOFF PASS, 30 checks under the late
                         ECO level                                     rules, nothing open
+cov-6       f48d0be     ``signoff run --only design,bench,``          lines 98.4%, branches 96.3%, mutants
+                        ``coverage,mutants``                          27 of 30 and 16 of 20 (control); the
+                                                                      recovery pairs catch survivor 8
+bench-4     f48d0be     ``signoff run --only design,bench,gatesim``   passes on the frozen netlists of
+                        on signoff-8's databases                      signoff-8 with the recovery pairs
+release-5   f48d0be     ``signoff run --release`` on signoff-10,      SIGNOFF PASS, 29 checks, nothing open
+                        frozen level
+release-6   f48d0be     ``signoff run --release`` on signoff-10,      SIGNOFF PASS, 30 checks under the late
+                        ECO level                                     rules, nothing open
+lock-4      f48d0be     ``signoff run --only lock`` in the checkout   passes (frozen configuration)
+ci-13       f48d0be     ``.ci/run`` on a clean clone, empty HOME      passes in 13 min 52 s, beside the ECO
+                                                                      release run
 ==========  ==========  ============================================  ======================================
 
 Records:
@@ -100,6 +112,8 @@ Records:
   frozen level, both levels at SIGNOFF PASS with the flow's margins met, a
   second build of the frozen level equal byte for byte, and the release runs
   (signoff-8, rebuild-3, release-3, release-4).
+* ``23_signoff_tenth.rst``: ``make signoff`` with the recovery pairs and the
+  clock gate check, the clock tree on two machines, and rebuild-4.
 
 ``layout.png`` is written by ``scripts/layout_image.py`` (``make
-layout-image``) from the frozen GDS of run rebuild-3, equal to signoff-8's.
+layout-image``) from the frozen GDS of run signoff-10.

@@ -9,101 +9,109 @@ intervals and the TxID overlay, at 6.912 Msps to the upconverter. It is
 hardened flat in IHP SG13G2 as level `tfe` (top module `climate_tfe`) at
 103.68 MHz, with ten kit SRAMs.
 
-![Routed layout of the frozen level, run signoff-8](runs/layout.png)
+![Routed layout of the frozen level, run signoff-10](runs/layout.png)
 
 Both levels are **signed off** by one `make signoff` from a clean clone at
-commit b644a95 (run signoff-8): the sign-off command ended SIGNOFF PASS on
+commit f48d0be (run signoff-10): the sign-off command ended SIGNOFF PASS on
 the frozen level (28 checks) and on the kit update ECO (29 checks, under
 the late rules), with DRC and LVS included, and the project's own checks and
 the hand-off views of both levels passed. The lock is compared only from the
-project's own checkout, where it passes (run lock-3). The outline is frozen
+project's own checkout, where it passes (run lock-4). The outline is frozen
 in the flow settings at a die of 3,354.24 x 2,245.32 um, and its area is a
 goal of the locked limits. Both levels meet the flow's own margins of
 +0.10 ns setup and +0.05 ns hold at sign-off.
 
-A rebuild gives the same design. A second build of b644a95 (run rebuild-3)
-gave every frozen stage file equal byte for byte to signoff-8's, and the
-frozen level up to its second repair round equal to signoff-6's; two builds
-of the earlier flow gave equal files at both levels (run records 20 and 22).
+A rebuild on one machine gives the same design. A second build of f48d0be
+(run rebuild-4) gave every stage file of both levels, through both GDS
+files, equal byte for byte to signoff-10's. Another machine built the same
+flow earlier (b644a95, signoff-8 and rebuild-3) with one
+flip-flop mirrored otherwise at the clock tree stage, and the two results
+differ from there on by up to 0.038 ns of slack, inside the margins (run
+records 20, 22 and 23).
 
-Release 1.0 is the design of commit b644a95, whose later commits change only
+Release 1.0 is the design of commit f48d0be, whose later commits change only
 documents: `signoff run --release` ended SIGNOFF PASS at both levels on the
-databases of signoff-8 (runs release-3, 29 checks, and release-4, 30 checks
+databases of signoff-10 (runs release-5, 29 checks, and release-6, 30 checks
 under the late rules), with nothing open.
 
 The table gives each target with the latest measured figure, the run that
 produced it and the commit of the files that run used. Runs are described in
 [runs/](runs/). runs/signoff.csv holds the figures that the sign-off command
-recorded in signoff-8.
+recorded in signoff-10.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, slow corner, func and shift | slack >= 0 (flow target +0.10 ns) | +0.228 ns (sign-off, extracted) | signoff-8, b644a95 |
-| Hold, all corners, both modes | slack >= 0 (flow target +0.05 ns) | +0.097 ns (sign-off, fast corner) | signoff-8, b644a95 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met (worst 46.7 fF of 64 fF at an SRAM output, slow corner) | signoff-8, b644a95 |
-| Clock-pin slew at typical | <= 150 ps | 125.7 ps | signoff-8, b644a95 |
-| Port skew at the port registers | <= 0.5 ns | 0.266 ns | signoff-8, b644a95 |
-| Core insertion delay | <= 3.0 ns | 2.589 ns latest sink (own script), 2.209 ns mean (sign-off figure) | signoff-8, b644a95 |
-| Core clock skew, all sinks | <= 0.6 ns | 0.467 ns (own script), 0.403 ns (sign-off figure) | signoff-8, b644a95 |
-| SRAM clock lead | about 0.2 ns | 0.018 to 0.197 ns before the register mean | signoff-8, b644a95 |
-| `ifft_` to `duc_` latency | <= 4 cycles | asserted by the bench in every frame run, passes | signoff-8, b644a95 |
-| First bootstrap sample on the scheduled sample, preamble with no gap | exact | asserted by the bench, passes | signoff-8, b644a95 |
-| Sample interval on `duc_` | 15 cycles | 15.000 | signoff-8, b644a95 |
-| Ingress words per cycle of `tun_tvalid` | >= 1.0 | 1.000 within bursts of one matrix (R16) | signoff-8, b644a95 |
-| Static IR drop per rail | <= 3% | 0.078%, fed at the TopMetal2 crossings at 180 um | signoff-8, b644a95 |
-| Power on the sustained workload | (figure) | 66.8 mW | signoff-8, b644a95 |
-| Die area | 7,531,000 to 7,531,700 um2 | 7,531,342 um2 (3,354.24 x 2,245.32 um) | signoff-8, b644a95 |
-| Utilisation | 52% | 51.98% planned at the floorplan, 51.68% routed | signoff-8, b644a95 |
-| Outline aspect | 3:2 | 3,334.08 x 2,222.64 um core | signoff-8, b644a95 |
-| Cells after synthesis | planned 31,000 | 114,001 with buffers, 53,420 logic cells | signoff-8, b644a95 |
-| DRC, LVS | clean | clean | signoff-8, b644a95 |
-| Line and branch coverage | >= 90% | 98.4% lines, 96.3% branches | signoff-8, b644a95 |
-| Mutants caught | 85% of all, 70% of control | 26 of 30, 16 of 20 control (survivors in run record 4) | signoff-8, b644a95 |
-| Scan shift through every chain | all chains | 17 chains flush (16 x 657 or 658, 1 x 293) | signoff-8, b644a95 |
-| Four-state run, no unknown control output | none | passes; rejects an output register without reset | signoff-8, b644a95 |
-| Rebuild of the same commit | equal databases | every frozen stage file equal in two builds | signoff-8, rebuild-3, b644a95 |
-| After ECO: banned instances | 0 | 0 of 345,493 instances; the frozen database has 45,495 | signoff-8, b644a95 |
-| After ECO: setup, hold under the late rules | slack >= 0 (flow targets +0.10, +0.05 ns) | setup +0.156 ns, hold +0.102 ns (both flow targets met) | signoff-8, b644a95 |
-| After ECO: slew, capacitance, fanout, port skew, clock slew | limits | pass; port skew 0.168 ns, clock slew 132.4 ps, worst 61.9 fF of 64 fF | signoff-8, b644a95 |
-| After ECO: core insertion delay and skew (own script, late rules) | <= 3.0 ns, <= 0.6 ns | 2.628 ns latest sink, 0.383 ns skew (0.365 ns sign-off figure) | signoff-8, b644a95 |
-| After ECO: SRAM clock lead | about 0.2 ns | -0.028 to 0.159 ns before the register mean (guard SRAMs up to 0.028 ns after it); guard read paths +0.576 ns setup, inputs +0.248 ns hold | signoff-8, b644a95 |
-| After ECO: static IR drop, power | <= 3%, (figure) | 0.079%, 67.8 mW | signoff-8, b644a95 |
-| After ECO: utilisation | 52% at freeze | 53.59% routed, after the swap's growth | signoff-8, b644a95 |
-| After ECO: frozen ports, pins, outline, logic, clock tree | unchanged | passes, with 765 registers behind the remapped cells and the 3 moved tree buffers excepted (272 names) | signoff-8, b644a95 |
-| After ECO: scan shift | all chains | 17 chains flush | signoff-8, b644a95 |
-| After ECO: DRC, LVS | clean | clean; SIGNOFF PASS, 29 checks | signoff-8, b644a95 |
-| Hand-off views, both levels | own checks pass | every view check passes at both levels, and each check rejects its bad input (run on the frozen views) | signoff-8, b644a95 |
+| Setup, slow corner, func and shift | slack >= 0 (flow target +0.10 ns) | +0.215 ns (sign-off, extracted) | signoff-10, f48d0be |
+| Hold, all corners, both modes | slack >= 0 (flow target +0.05 ns) | +0.096 ns (sign-off, fast corner) | signoff-10, f48d0be |
+| Slew, capacitance, fanout | Liberty and SDC limits | met (worst 47.2 fF of 64 fF at an SRAM output, slow corner) | signoff-10, f48d0be |
+| Clock-pin slew at typical | <= 150 ps | 131.0 ps | signoff-10, f48d0be |
+| Port skew at the port registers | <= 0.5 ns | 0.267 ns | signoff-10, f48d0be |
+| Core insertion delay | <= 3.0 ns | 2.598 ns latest sink (own script), 2.211 ns mean (sign-off figure) | signoff-10, f48d0be |
+| Core clock skew, all sinks | <= 0.6 ns | 0.539 ns (own script), 0.414 ns (sign-off figure) | signoff-10, f48d0be |
+| SRAM clock lead | about 0.2 ns | 0.185 to 0.263 ns before the register mean | signoff-10, f48d0be |
+| `ifft_` to `duc_` latency | <= 4 cycles | asserted by the bench in every frame run, passes | signoff-10, f48d0be |
+| First bootstrap sample on the scheduled sample, preamble with no gap | exact | asserted by the bench, passes | signoff-10, f48d0be |
+| Sample interval on `duc_` | 15 cycles | 15.000 | signoff-10, f48d0be |
+| Ingress words per cycle of `tun_tvalid` | >= 1.0 | 1.000 within bursts of one matrix (R16) | signoff-10, f48d0be |
+| Static IR drop per rail | <= 3% | 0.077%, fed at the TopMetal2 crossings at 180 um | signoff-10, f48d0be |
+| Power on the sustained workload | (figure) | 66.8 mW | signoff-10, f48d0be |
+| Die area | 7,531,000 to 7,531,700 um2 | 7,531,342 um2 (3,354.24 x 2,245.32 um) | signoff-10, f48d0be |
+| Utilisation | 52% | 51.98% planned at the floorplan, 51.67% routed | signoff-10, f48d0be |
+| Outline aspect | 3:2 | 3,334.08 x 2,222.64 um core | signoff-10, f48d0be |
+| Cells after synthesis | planned 31,000 | 114,001 with buffers, 53,420 logic cells | signoff-10, f48d0be |
+| DRC, LVS | clean | clean | signoff-10, f48d0be |
+| Line and branch coverage | >= 90% | 98.4% lines, 96.3% branches | signoff-10, f48d0be |
+| Mutants caught | 85% of all, 70% of control | 27 of 30, 16 of 20 control (survivors in run record 4) | signoff-10, f48d0be |
+| Scan shift through every chain | all chains | 17 chains flush (16 x 657 or 658, 1 x 293); a netlist with the clock gate's test enable inverted fails on exactly the 5 chains holding its 2,007 flops | signoff-10, f48d0be |
+| Four-state run, no unknown control output | none | passes; rejects an output register without reset | signoff-10, f48d0be |
+| Rebuild of the same commit | equal databases | every stage file of both levels equal in two builds on one machine | signoff-10, rebuild-4, f48d0be |
+| After ECO: banned instances | 0 | 0 of 345,452 instances; the frozen database has 45,492 | signoff-10, f48d0be |
+| After ECO: setup, hold under the late rules | slack >= 0 (flow targets +0.10, +0.05 ns) | setup +0.194 ns, hold +0.103 ns (both flow targets met) | signoff-10, f48d0be |
+| After ECO: slew, capacitance, fanout, port skew, clock slew | limits | pass; port skew 0.173 ns, clock slew 132.2 ps, worst 48.0 fF of 64 fF | signoff-10, f48d0be |
+| After ECO: core insertion delay and skew (own script, late rules) | <= 3.0 ns, <= 0.6 ns | 2.609 ns latest sink, 0.422 ns skew (0.337 ns sign-off figure) | signoff-10, f48d0be |
+| After ECO: SRAM clock lead | about 0.2 ns | 0.143 to 0.229 ns before the register mean | signoff-10, f48d0be |
+| After ECO: static IR drop, power | <= 3%, (figure) | 0.080%, 67.8 mW | signoff-10, f48d0be |
+| After ECO: utilisation | 52% at freeze | 53.56% routed, after the swap's growth | signoff-10, f48d0be |
+| After ECO: frozen ports, pins, outline, logic, clock tree | unchanged | passes, with 765 registers behind the remapped cells and the 3 moved tree buffers excepted (272 names) | signoff-10, f48d0be |
+| After ECO: scan shift | all chains | 17 chains flush | signoff-10, f48d0be |
+| After ECO: DRC, LVS | clean | clean; SIGNOFF PASS, 29 checks | signoff-10, f48d0be |
+| Hand-off views, both levels | own checks pass | every view check passes at both levels, and each check rejects its bad input (run on the frozen views) | signoff-10, f48d0be |
 
 ## Closed and open
 
 Every target of the table is met at both levels, and signoff/pending has no
 rows. These items remain open or weak:
 
+- The clock tree stage gives one result on each machine: the machine of
+  signoff-10 and that of signoff-8 mirrored `u_bootstrap.u_rotator.q_1[6]`
+  differently after `optimize_mirroring`, at the same thread count. Every
+  build on one machine was equal byte for byte (signoff-6, rebuild-2,
+  signoff-7, signoff-8 and rebuild-3 on one; signoff-9, signoff-10 and
+  rebuild-4 on the other). The cause inside the step was not found, and the
+  flow was not changed. Over the two results slack moved by at most
+  0.038 ns (run record 23).
 - The flow's margins hold at both levels only by the third repair round of
-  the frozen level, which signoff-8 added: after the second round two scan
-  data inputs of the boot3 read registers stood at +0.047 ns of hold, as in
-  signoff-6, and the third round took them to +0.35 ns (run record 22). Six
-  frozen endpoints lie under +0.10 ns of hold, the worst at +0.097 ns.
-- The bench catches 26 of the 30 mutants over all modules and 16 of the 20
+  the frozen level. Its worst hold endpoint is at +0.096 ns, and the own
+  skew figure of the frozen level is 0.539 ns of the 0.6 ns limit, widened
+  by the SRAMs' lead.
+- The bench catches 27 of the 30 mutants over all modules and 16 of the 20
   in control logic, where the sign-off command proved the other four
-  equivalent. The bench now asserts the recovery time of a column, but that
-  bound does not catch survivor 8, and no assertion was written for survivor
-  16 (clock gate test enable), since the bench works at the ports only. The
-  survivors and their reasons are listed in runs/04_mutants.rst.
-- signoff-4 and signoff-5 parted at the clock tree on one flip-flop's
-  orientation. On this machine four runs of that stage, and five whole
-  builds of the frozen level (signoff-6, rebuild-2, signoff-7, signoff-8,
-  rebuild-3), gave the same clock tree database; the other result came from
-  another machine, and its cause was not found (run records 20 and 22).
-- The guard SRAMs are clocked 0.018 to 0.046 ns before the register mean at
-  the frozen level and up to 0.028 ns after it after the ECO, against the
-  plan's lead of about 0.2 ns. Their read paths keep +0.728 ns (frozen) and
-  +0.576 ns (ECO) of setup and their inputs +0.248 ns of hold, so the lead is
-  not needed there (run record 22, doc/eco.rst).
-- After the ECO the worst SRAM output load is 61.9 fF of the 64 fF limit
-  (`u_matrix0` `A_DOUT[25]`), against 47.6 fF in signoff-6. The repair stage
-  buffers SRAM outputs over 48 fF before its last reroute, and an output
-  that the reroute lengthens is judged only by the limit check after it.
+  equivalent. Survivor 8 is now caught by the recovery pairs. Survivor 16
+  (clock gate test enable) cannot be seen at the ports in the RTL, and the
+  property is checked on the netlist by the scan shift simulation's bad
+  case instead; it stays a survivor of the draw. Survivors 21 and 22 and
+  the control survivors are listed with their reasons in runs/04_mutants.rst.
+- After the ECO's last repair round the flow's own session reads -0.159 ns
+  on the path from `scan_en` to a scan enable in the ring node, which it
+  times at the functional clock because it leaves `scan_en` free. Sign-off
+  holds `scan_en` constant in both modes, so the path is not timed there.
+  The same round reads three fanout limits over because it counts antenna
+  diodes as loads; sign-off does not.
+- The repair stage buffers SRAM outputs over 48 fF before its last reroute,
+  and a reroute can load an unbuffered output more. In signoff-8 one output
+  went from 30.9 to 56.4 fF of wire after the ECO's last reroute moved its
+  Metal3 run to other tracks (doc/eco.rst); in signoff-10 the worst is
+  48.0 fF.
 - Line rate with a loss in every column of full-length packets is not
   reachable with two matrix banks (finding R16 in doc/design_review.rst). The
   front end must leave idle time between matrices.
@@ -140,8 +148,8 @@ views from `$FLOW_HOME/platforms/ihp-sg13g2`; run-time copies go under build/.
 The test command, which CI runs, is `.ci/run` (it calls `make ci`: the
 function checks of `signoff run` with coverage and mutants, the flow through
 global placement with its floorplan check, the four-state run with its bad
-case, and the early sign-off on the placed database; 15 min 45 s on a clean
-clone in run ci-12, with the machine otherwise idle). Other targets:
+case, and the early sign-off on the placed database; 13 min 52 s on a clean
+clone in run ci-13, beside one release run). Other targets:
 
 | Target | Does |
 |---|---|
@@ -156,9 +164,9 @@ clone in run ci-12, with the machine otherwise idle). Other targets:
 | `make four-state`, `make four-state-fail` | the four-state Icarus run from reset, and its rejection of an output register without reset |
 
 build/ is a link to a folder outside the checkout, made by hand, so that a
-clean checkout starts empty. `make signoff` took 4 h 02 min in run
-signoff-8 (8 threads a stage), beside a second build of the frozen level and,
-for its last hour, the two release runs. Two sign-off runs
+clean checkout starts empty. `make signoff` took 3 h 55 min in run
+signoff-10 (8 threads a stage), beside a second build of both levels and,
+for its last hour, the release run of the frozen level. Two sign-off runs
 side by side take up to 30 GB of memory, so a third build beside them must
 not run; one was stopped for memory in signoff-7. The lock check compares
 the limits with the locked copy kept beside the project's own checkout, so
