@@ -139,10 +139,11 @@ Tunnel in
 ``tun_`` is AXI4-Stream. One AXI packet is one tunnel packet. A word moves in
 a cycle in which ``tun_tvalid`` and ``tun_tready`` are both high.
 ``tun_tready`` is low while the core is in reset. Otherwise it comes from an
-8-word input buffer and falls when 5 words are buffered. That happens when a
-packet is held (see `Slot table`_), which a loss makes likely because recovery
-keeps slots owned for longer, and briefly for packets shorter than about 4
-words. Up to 8 words of a held packet are taken before ``tun_tready`` falls.
+8-word input buffer and falls when more than 5 words are buffered. That
+happens when a packet is held (see `Slot table`_), which a loss makes likely
+because recovery keeps slots owned for longer, and briefly for packets shorter
+than about 4 words. Up to 13 words of a held data packet and 15 of a held
+parity packet are taken before ``tun_tready`` falls.
 The tunnel formats are given in `Tunnel packet format`_.
 
 Baseband out
@@ -540,14 +541,14 @@ Timing packet while a record is pending
 
 One frame record can be pending in the scheduler. A valid timing packet that
 arrives while a record is pending is held in the parser, not dropped, until the
-pending record starts. The parser then stalls its input, which holds
-reassembly and, once the slots fill, ``tun_tready``. The front end must
-therefore send a frame's timing packet after the previous frame's bootstrap has
-started. A record's start tick is its ``boot_start`` tick (see `Base symbol
-loads during a bootstrap`_). A record whose start tick has been reached or
-passed while it is armed, about 48 cycles after the scheduler takes it, is
-discarded and counted late, and so is one whose start tick a ``tod_pps`` pulse
-skips.
+pending record starts. The parser then stalls its input, so a further timing
+packet holds reassembly and, once the slots fill, ``tun_tready``. The front
+end must therefore send a frame's timing packet after the previous frame's
+bootstrap has started. A record's start tick is its ``boot_start`` tick (see
+`Base symbol loads during a bootstrap`_). A record whose start tick has been
+reached or passed while it is armed, about 48 cycles after the scheduler takes
+it, is discarded and counted late, and so is one whose start tick a
+``tod_pps`` pulse skips.
 
 Modulator frames
 ----------------

@@ -228,9 +228,12 @@ Admission
 The ingress compares every data packet with the emission pointer ``ptr``, the
 SN that reassembly will emit next, by d = (SN - ptr) mod 65,536. The rules are
 given in the table below. ``tun_tready`` comes from an 8-word input buffer and
-falls when 5 words are buffered, so up to 8 words of a held packet, its header
-included, are taken before ``tun_tready`` goes low. It stays low until the
-packet can be written, and nothing of the packet is written before then.
+falls when more than 5 words are buffered. The buffer then ends at 7 words,
+the header, delay and write stages hold 4 more, and the 2 header words of a
+data packet or 4 of a parity packet pass through ahead of the first payload
+word. Up to 13 words of a held data packet and 15 of a held parity packet are
+therefore taken before ``tun_tready`` goes low. It stays low until the packet
+can be written, and nothing of the packet is written before then.
 
 The input buffer entry that the next word may write is decoded one cycle
 ahead, from ``tun_tready``, the alignment state and the write pointer, so the
@@ -373,8 +376,9 @@ lost by the wait.
 
 The wait also runs while the front end sends nothing. A pause in the tunnel
 longer than ``TUNNEL_WAIT`` lets the pointer skip SNs that have not been sent
-yet, one per wait, and the packets that follow are then dropped as old until
-the sender catches up. ``TUNNEL_WAIT`` must therefore be longer than the
+yet, one per wait, and at once every later SN of a column whose earlier SN was
+skipped. The packets that follow are then dropped as old until the sender
+catches up. ``TUNNEL_WAIT`` must therefore be longer than the
 longest pause of the tunnel.
 
 Throughput
@@ -478,9 +482,10 @@ size, guard interval G, excess samples E and symbol count.
 
 Only one record can be pending in the scheduler. A timing packet that arrives
 while a record is pending is held in the parser, and the parser stalls its
-input, until the pending record starts. Because that stall reaches back
-through reassembly to ``tun_tready``, the front end must not send a frame's
-timing packet before the start of the previous frame's bootstrap.
+input, until the pending record starts. Baseband packets go on meanwhile, but
+a further timing packet holds reassembly and, once the slots fill,
+``tun_tready``, so the front end must not send a frame's timing packet before
+the start of the previous frame's bootstrap.
 
 ==============================================================================
 Scheduling
@@ -805,10 +810,11 @@ SRAM read to register   7.35 ns      1.64 ns (9.645 - 0.29 - 7.72), less skew
 
 Two groups of paths cross the clock domains through held registers: the
 held request (81 bits, ``ring_clk`` to ``core_clk``) and the held response
-(65 bits, ``core_clk`` to ``ring_clk``). They get a datapath-only maximum
-delay well under one period of the receiving clock, because the handshake
-samples them only after two synchroniser stages. The first stage of each
-synchroniser gets a maximum delay of its own.
+(65 bits, ``core_clk`` to ``ring_clk``). Both SDCs bound every path between
+the clocks, each way, by one ``core_clk`` period with
+``-ignore_clock_latency``, as the Timing exceptions section of the
+integration notes lists. That is enough, because the handshake samples the
+held words only after two synchroniser stages.
 
 Long arithmetic (64-bit adds, 16-bit multiplies, the sample-number
 conversion) is pipelined in the RTL. About 25 levels of simple gates (6.5 ns)
