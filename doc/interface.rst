@@ -155,8 +155,8 @@ The block keeps ``bb_tvalid`` and the data stable until ``bb_tready`` is high.
 ``bb_tready`` may be low for any time, and the tunnel then fills and holds
 ``tun_tready`` low. When a lost tunnel packet cuts an inner packet whose first
 words have already gone out, the packet ends with ``bb_tlast`` on the last word
-sent, so the modulator can see a short packet. It is counted as an inner packet
-dropped.
+sent, with ``bb_tkeep`` all ones, so the modulator can see a short packet. It
+is counted as an inner packet dropped.
 
 Time of day
 -----------

@@ -256,11 +256,13 @@ same cycle missed setup by 0.295 ns, because one register fanned out to all
    * - 16 <= d < 32
      - held until d < 16 and the slot is released, then written
    * - 32 <= d < 32,768
-     - resynchronisation. The packet is held while ``ptr`` steps through
-       every owned slot, emitting valid or rebuilt packets and counting the
-       rest lost without waiting (at most 32 steps). The drain also waits for
-       a recovery or a readout in progress. Then ``ptr`` is loaded with SN
-       and the packet is written.
+     - resynchronisation. The packet is held while ``ptr`` steps on without
+       waiting through the last row of every column that holds a received
+       packet or parity (at most 32 steps). It emits valid or rebuilt packets
+       and counts every other SN that it passes as lost, so a jump can count
+       SNs that were never sent. The drain also waits for a recovery or a
+       readout in progress. Then ``ptr`` is loaded with SN and the packet is
+       written.
    * - d >= 32,768 (behind the pointer)
      - dropped whole, counted as old
    * - d < 32 and SN already valid, or rebuilt or being rebuilt by recovery
@@ -285,7 +287,9 @@ freed at ``tun_tlast`` and counted as parity dropped.
 After a core reset the ingress discards every word up to and including the
 first ``tun_tlast``, because that packet may have been cut by the reset. This
 also drops one whole packet when the reset fell between packets. The ingress
-then loads ``ptr`` from the SN of the first data packet.
+then loads ``ptr`` from the SN of the first data packet, and reassembly starts
+at the first-header offset of the first data packet whose offset is not
+0xFFFF, as after a loss.
 
 Recovery and emission
 ---------------------
@@ -442,7 +446,8 @@ The UDP destination port selects the stream, as in ATSC A/324, section 8. Ports
 30000 + p (p = 0 to 63) carry baseband packets of PLP p, which go to ``bb_``
 with ``bb_tid`` = p. Port 30064 (preamble stream) is dropped and counted.
 Port 30065 (timing and management) goes to the timing parser. Any other port is
-dropped and counted, and so is a baseband packet with a zero-length payload.
+dropped and counted, and so is an inner packet of any port with a zero-length
+payload.
 On ``bb_`` only the inner payload is sent, and ``bb_tkeep`` is all ones except
 on the ``bb_tlast`` word.
 
@@ -454,7 +459,8 @@ After a lost tunnel packet the inner packet in progress is discarded and
 counted, and reassembly resumes at the first-header offset of the next tunnel
 packet whose offset is not 0xFFFF. A cut packet whose first payload words have
 already gone out on ``bb_`` (or to the parser) cannot be withdrawn. It ends
-with ``bb_tlast`` on the last word sent, so the modulator sees a short packet,
+with ``bb_tlast`` on the last word sent, with ``bb_tkeep`` all ones, so the
+modulator sees a short packet,
 and a cut timing packet fails the parser's length check. A cut packet that has
 sent nothing yet is dropped whole.
 
@@ -713,9 +719,9 @@ with addition modulo 2, that is x^13 + x^4 + x^3 + x + 1 and
 x^13 + x^10 + x^9 + x^7 + x^5 + x^4 + 1. The first register starts with
 u[0..11] = 0 and u[12] = 1, the second with v[k] equal to bit k of the 13-bit
 TxID seed, and c[i] = u[i] + v[i]. Chip 0 adds +a to I and chip 1 adds -a,
-saturating to 16 bits, where a = ``TXID_AMPLITUDE[level]`` from ``tfe_pkg``.
-The table runs in 3 dB steps from 2,048 at level 1 to 16 at level 15, and
-level 0 turns the overlay off. Q is unchanged. The guard store holds samples
+saturating to 16 bits, where a = round(2,048 x 10^(-3(L - 1)/20)) at level L
+of 1 to 15 (1,450 at level 2, 1,026 at level 3, 16 at level 15), and level 0
+turns the overlay off. Q is unchanged. The guard store holds samples
 without the overlay, so replayed samples get their own chips.
 
 The sequence, its seed use and the amplitude table are this block's own
