@@ -167,6 +167,12 @@ is high in cycle c0 + 4 + 15n. ``tod_seconds`` is read in the cycle of the
 pulse. Without a pulse the grid runs on and wraps after sample 6,911,999. A
 pulse always restarts the grid.
 
+A pulse on the grid's own phase moves no strobe. When a pulse moves the grid
+inside a frame, the frame goes on sample after sample, and the strobe and
+``ifft_ready`` of the sample period in which the grid moves are free. That
+period's slot can then carry a sample other than the frame's, and the
+modulator's later samples of the frame can go out one slot late.
+
 Modulator in
 ------------
 
@@ -322,8 +328,9 @@ Bits     Field
 ======== ======================================================================
 
 A packet is invalid, dropped and counted in ``FRAME_COUNT`` when it is not
-exactly 8 words, nanoseconds are 10^9 or more, the TxID seed is 0, the number of
-subframes is above 4, or a segment in use (W3, and W4 onwards up to the number
+exactly 8 words (a payload of 57 to 64 bytes fills 8 words and is valid),
+nanoseconds are 10^9 or more, the TxID seed is 0, the number of subframes is
+above 4, or a segment in use (W3, and W4 onwards up to the number
 of subframes) has FFT code 3, G = 0, G above 4,864, G + E above 6,144, or a
 symbol count of 0. G + E is checked whether or not the frame is time-aligned.
 Words after the eighth are read through ``tlast`` and dropped with the
@@ -415,7 +422,9 @@ TUNNEL_COUNT2  15:0     malformed tunnel packets
 TUNNEL_COUNT2  31:16    parity packets dropped (late, repeated, too far ahead)
 TUNNEL_COUNT2  47:32    resynchronisations
 TUNNEL_COUNT2  63:48    inner packets dropped (preamble, other port, empty,
-                        IPv4 length below 40, cut by a lost tunnel packet)
+                        IPv4 length below 40, cut by a lost tunnel packet).
+                        A packet dropped for its port that a lost tunnel
+                        packet then cuts counts twice.
 FRAME_COUNT    15:0     frames started
 FRAME_COUNT    31:16    late records discarded
 FRAME_COUNT    47:32    invalid timing packets
@@ -568,8 +577,8 @@ The outcomes are listed below.
    * - older, 128 <= d <= 255
      - the samples are taken and discarded, and each discarded ``ifft_first``
        is counted in ``EMIT_COUNT``. ``ifft_ready`` pulses at most once every
-       3 cycles, in 12 of the 15 cycles of a sample period (4 samples a
-       period).
+       3 cycles, in cycles 1 to 11 of a sample period (4 samples a period).
+       A sample period runs from one sample tick (cycle 0) to the next.
    * - newer, 1 <= d <= 127
      - held with ``ifft_ready`` low until its own record is scheduled
    * - samples without ``ifft_first`` while no frame uses the port
