@@ -76,7 +76,9 @@
       "+test=schedule",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=admission",
+      "+test=stream"
     ]
   },
   "spec": "doc/specification.rst",

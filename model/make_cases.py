@@ -793,6 +793,166 @@ def run_registers():
     write_case("registers", stream, registers, samples, params)
 
 
+def malformed_data(sn, payload_bytes, rng):
+    """A data packet whose payload is not whole words or is too long."""
+    payload = bytes(rng.getrandbits(8) for _ in range(payload_bytes))
+    return tm.data_packet(sn, payload, tm.NO_HEADER)
+
+
+def baseband_group(source, lengths, rng):
+    """Tunnel packets that carry one whole baseband packet each."""
+    records = []
+    for length in lengths:
+        inner = (tm.PORT_BASEBAND + rng.randrange(64), source.payload(length))
+        records += source.group([tm.pad8(40 + length)], specials=[inner])
+    return records
+
+
+def run_admission():
+    rng = random.Random(20)
+    stream = Stream()
+    stream.filler()
+
+    # Malformed first data packets after a core reset: last word with
+    # tun_tkeep 0xFF, then one of 130 payload words
+    for number, payload_bytes in ((0, 20), (2, 1040)):
+        if number:
+            stream.reset_at_wait(number)
+        stream.send(malformed_data(43182, payload_bytes, rng))
+        source = Source(120 + number, 42208)
+        stream.send_all(baseband_group(source, [100, 260, 64, 180, 8, 400], rng))
+        stream.idle(300)
+
+    # Malformed packets 32 or more ahead of the pointer, with every column
+    # closed, in a running stream
+    for number, payload_bytes in ((3, 22), (4, 1040)):
+        stream.reset_at_wait(number)
+        source = Source(121 + number, 0x2000 + 0x100 * number)
+        for matrix in range(2):
+            stream.send_all(source.group(sizes_of(rng, 16, 64, 512)))
+        stream.idle(300)
+        stream.send(malformed_data(source.sn + 40, payload_bytes, rng))
+        for matrix in range(2):
+            stream.send_all(source.group(sizes_of(rng, 16, 64, 512)))
+        stream.idle(300)
+
+    # Malformed packets with the SN of an emitted packet and of a held one
+    stream.reset_at_wait(5)
+    source = Source(126, 0x2800)
+    first = source.sn
+    stream.send_all(source.group(sizes_of(rng, 16, 64, 512)))
+    stream.idle(300)
+    stream.send(malformed_data(first + 3, 20, rng))
+    first = source.sn
+    records = source.group(sizes_of(rng, 16, 64, 512))
+    stream.send_all(records, skip=[first + 1])
+    stream.send(malformed_data(first + 5, 1040, rng))
+    stream.send(source.parity(first + 1))
+    stream.idle(300)
+
+    # Column 3 parity straight behind the matrix's last packet: every column
+    # complete, then with the pointer waiting at a loss in column 1
+    stream.reset_at_wait(6)
+    source = Source(127, 0x3000)
+    for matrix in range(32):
+        first = source.sn
+        low, high = [(64, 1024), (16, 128), (16, 64), (128, 512)][matrix % 4]
+        records = source.group(sizes_of(rng, 16, low, high))
+        lost = [first + 5] if matrix >= 24 else []
+        stream.send_all(records, skip=lost)
+        stream.send(source.parity(first + 3))
+        if lost:
+            stream.send(source.parity(first + 1))
+    stream.idle(300)
+
+    write_case("admission", stream, stream.counter_blocks())
+
+
+def run_stream():
+    rng = random.Random(22)
+    source = Source(128, 4640)
+    stream = Stream()
+    stream.filler()
+
+    # Lossless in-order segments of eight matrices, one packet size each
+    segments = [(4, 4), (5, 5), (6, 6), (7, 7), (8, 8), (10, 10), (12, 12), (4, 7)]
+    for k, (low, high) in enumerate(segments):
+        stream.mark(20 + 2 * k)
+        for matrix in range(8):
+            words = [rng.randint(low, high) for _ in range(16)]
+            stream.send_all(source.group([8 * (w - 2) for w in words], max_payload=200))
+        stream.mark(21 + 2 * k)
+        stream.idle(300)
+
+    # Matrix A loses SN 5,678, rebuilt from the parity behind its last row.
+    # Matrix B loses 5,681 and sends its column 1 parity last. bb_tready is
+    # held low from the first bb_ word of the rebuilt packet.
+    wait = 4399
+    stream.set_wait(1, wait)
+    if source.sn != 5664:
+        raise tm.ModelError("stream segments do not end at matrix A")
+    a_records = source.group(sizes_of(rng, 14, 128, 512))
+    rebuilt = source.group(sizes_of(rng, 1, 256, 512))
+    a_records += rebuilt + source.group(sizes_of(rng, 1, 128, 512))
+    stream.send_all(a_records[:14])
+    stall_at = sum(len(tm.words_of(payload)) for _, payload in stream.reassembly.baseband)
+    stream.send_all(a_records[14:], skip=[5678])
+    for c in range(4):
+        stream.send(source.parity(5664 + c))
+    b_records = source.group(sizes_of(rng, 16, 128, 384))
+    stream.send_all(b_records, skip=[5681])
+    for c in (2, 0, 3, 1):
+        stream.send(source.parity(5680 + c))
+    stream.idle(300)
+
+    params = [wait, stall_at, 13197] + [low << 8 | high for low, high in segments]
+    write_case("stream", stream, stream.counter_blocks(), params=params)
+
+
+def run_cut(base):
+    source = Source(129, 0x5000)
+    stream = Stream()
+    stream.filler()
+    lead = tm.boot_lead(TAPS)
+    one = tm.Segment(0, 192, 0, 1)
+    two = tm.Segment(0, 192, 0, 2)
+    symbol = 8192 + 192
+
+    # Frame 0 cut inside its bootstrap, 1 at its preamble's first sample,
+    # 2 after 8 preamble samples, 3 in its second symbol after 1,200 samples
+    # that the modulator never delivers, and 4 whole
+    cuts = [4896, tm.BOOT_SAMPLES, tm.BOOT_SAMPLES + 8, tm.BOOT_SAMPLES + symbol + 1200, None]
+    preambles = [one, one, one, two, one]
+    delivered = [0, 0, 8, 8192, 8192]
+    shifts = [(17, 1500, 333, 2047), (401, 2, 1999, 640), (1024, 77, 5, 1300),
+              (900, 1800, 64, 12), (3, 1111, 700, 2040)]
+    start = 2000
+    samples = []
+    params = [len(cuts)]
+    for f, cut in enumerate(cuts):
+        frame = frame_at(SECOND, start, 0, 0x31 + f, preambles[f],
+                         seed=0x0100 + f, shifts=shifts[f])
+        underflow = range(8192, 9392) if f == 3 else ()
+        out = tm.emitter_output(frame, bootstrap_samples(base, shifts[f]), tm.txid_chips,
+                                underflow_slots=underflow)
+        if cut is not None:
+            # The bootstrap path restarts for the next frame BOOT_LEAD ticks
+            # ahead of the cut, so the samples it leaves are not compared
+            out = out[:cut]
+            for b in range(cut - lead, min(cut, tm.BOOT_SAMPLES)):
+                out[b] = (0, 0, 0)
+        if f:
+            stream.wait(f)
+        stream.send_all(source.group([tm.pad8(40 + 64)], specials=[timing_inner(frame)]))
+        samples += out
+        params += [start, len(out), frame.number, delivered[f]]
+        start += len(out)
+    stream.idle(100)
+
+    registers = [counter_block(stream.counters(), started=len(cuts), underflow=1200)]
+    write_case("cut", stream, registers, samples, params)
+
+
 def write_boot(base):
     lines = ["%04x%016x" % (0x1000 | address, value) for address, value in tm.base_words(base)]
     write_hex("boot_load.hex", lines)
@@ -811,6 +971,9 @@ def main():
     run_core_reset()
     run_ring_reset()
     run_registers()
+    run_admission()
+    run_stream()
+    run_cut(base)
 
 
 if __name__ == "__main__":

@@ -279,12 +279,12 @@ def parse_outer(packet):
     sn = int.from_bytes(packet[2:4], "big")
     timestamp = int.from_bytes(packet[4:8], "big")
     if pt == PT_DATA:
-        if len(packet) - 12 > 1024:
+        if (len(packet) - 12) % 8 or len(packet) - 12 > 1024:
             return None
         return {"kind": "data", "sn": sn, "timestamp": timestamp,
                 "offset": timestamp & 0xFFFF, "payload": packet[12:]}
     if pt == PT_PARITY:
-        if len(packet) < 28 or len(packet) - 28 > 1024:
+        if len(packet) < 28 or (len(packet) - 28) % 8 or len(packet) - 28 > 1024:
             return None
         fec = packet[12:28]
         snbase = int.from_bytes(fec[0:2], "big")
