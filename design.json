@@ -78,7 +78,8 @@
       "+test=ring_reset",
       "+test=registers",
       "+test=admission",
-      "+test=stream"
+      "+test=stream",
+      "+test=cut"
     ]
   },
   "spec": "doc/specification.rst",

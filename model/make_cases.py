@@ -918,21 +918,25 @@ def run_cut(base):
     two = tm.Segment(0, 192, 0, 2)
     symbol = 8192 + 192
 
-    # Frame 0 cut inside its bootstrap, 1 at its preamble's first sample,
-    # 2 after 8 preamble samples, 3 in its second symbol after 1,200 samples
-    # that the modulator never delivers, and 4 whole
-    cuts = [4896, tm.BOOT_SAMPLES, tm.BOOT_SAMPLES + 8, tm.BOOT_SAMPLES + symbol + 1200, None]
-    preambles = [one, one, one, two, one]
-    delivered = [0, 0, 8, 8192, 8192]
-    shifts = [(17, 1500, 333, 2047), (401, 2, 1999, 640), (1024, 77, 5, 1300),
-              (900, 1800, 64, 12), (3, 1111, 700, 2040)]
+    # Frame 0 of two symbols is cut in its second symbol, after 1,200 slots
+    # that the modulator leaves empty while it holds frame 1's first sample.
+    # Frame 2 is cut inside its bootstrap, and frame 4 at its first preamble
+    # sample by a bootstrap that starts BOOT_LEAD ticks ahead, each by a whole
+    # frame. Frames 1 and 3 are cut after 100 preamble samples, late enough
+    # that each pair starts clean.
+    cuts = [tm.BOOT_SAMPLES + symbol + 1200, tm.BOOT_SAMPLES + 100, 4896, tm.BOOT_SAMPLES + 100,
+            tm.BOOT_SAMPLES, None]
+    preambles = [two, one, one, one, one, one]
+    delivered = [8192, 100, 0, 100, 0, 8192]
+    shifts = [(900, 1800, 64, 12), (3, 1111, 700, 2040), (17, 1500, 333, 2047),
+              (401, 2, 1999, 640), (1024, 77, 5, 1300), (250, 1750, 1000, 9)]
     start = 2000
     samples = []
     params = [len(cuts)]
+    counted = None
     for f, cut in enumerate(cuts):
-        frame = frame_at(SECOND, start, 0, 0x31 + f, preambles[f],
-                         seed=0x0100 + f, shifts=shifts[f])
-        underflow = range(8192, 9392) if f == 3 else ()
+        frame = frame_at(SECOND, start, 0, 0x31 + f, preambles[f], seed=0x0100 + f, shifts=shifts[f])
+        underflow = range(8192, 9392) if f == 0 else ()
         out = tm.emitter_output(frame, bootstrap_samples(base, shifts[f]), tm.txid_chips,
                                 underflow_slots=underflow)
         if cut is not None:
@@ -944,12 +948,14 @@ def run_cut(base):
         if f:
             stream.wait(f)
         stream.send_all(source.group([tm.pad8(40 + 64)], specials=[timing_inner(frame)]))
+        if f == 1:
+            counted = counter_block(stream.counters(), started=2, underflow=1200)
         samples += out
         params += [start, len(out), frame.number, delivered[f]]
         start += len(out)
     stream.idle(100)
 
-    registers = [counter_block(stream.counters(), started=len(cuts), underflow=1200)]
+    registers = [counted, counter_block(stream.counters(), started=len(cuts), underflow=1200)]
     write_case("cut", stream, registers, samples, params)
 
 
