@@ -1204,6 +1204,17 @@ ring_reset     a ring reset in mid-traffic, a ring access cut by a ring
                reset, an access in the first cycle after the reset
 registers      every register, error responses, counter saturation, base
                symbol loads and a load during a bootstrap
+admission      malformed data packets as the first after a core reset, 32 or
+               more ahead of the pointer, and with the SN of an emitted or a
+               held packet, and column parity straight behind its matrix's
+               last packet, with and without a loss in another column
+stream         lossless in-order streams of 4 to 12-word packets, each taken
+               at one word per cycle of ``tun_tvalid``, and a rebuilt packet
+               held on ``bb_`` for 13,197 cycles while the next matrix's loss
+               waits for its parity, with ``TUNNEL_WAIT`` at 4,399
+cut            frames cut inside a bootstrap, at the first preamble sample
+               and in the second symbol by the next frame's bootstrap, with
+               every bootstrap compared and the cut frame's underflows counted
 ============== ===============================================================
 
 The workload places its losses in the last row of a matrix, with the parity

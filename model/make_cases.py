@@ -850,20 +850,22 @@ def run_admission():
     stream.send(source.parity(first + 1))
     stream.idle(300)
 
-    # Column 3 parity straight behind the matrix's last packet: every column
-    # complete, then with the pointer waiting at a loss in column 1
-    stream.reset_at_wait(6)
+    # Column 3 parity straight behind the matrix's last packet: 24 matrices
+    # with every column complete, then 8 with the pointer waiting at a loss
+    # in column 1
     source = Source(127, 0x3000)
-    for matrix in range(32):
-        first = source.sn
-        low, high = [(64, 1024), (16, 128), (16, 64), (128, 512)][matrix % 4]
-        records = source.group(sizes_of(rng, 16, low, high))
-        lost = [first + 5] if matrix >= 24 else []
-        stream.send_all(records, skip=lost)
-        stream.send(source.parity(first + 3))
-        if lost:
-            stream.send(source.parity(first + 1))
-    stream.idle(300)
+    for number, matrices, loss in ((6, 24, False), (7, 8, True)):
+        stream.reset_at_wait(number)
+        for matrix in range(matrices):
+            first = source.sn
+            low, high = [(64, 1024), (16, 128), (16, 64), (128, 512)][matrix % 4]
+            records = source.group(sizes_of(rng, 16, low, high))
+            lost = [first + 5] if loss else []
+            stream.send_all(records, skip=lost)
+            stream.send(source.parity(first + 3))
+            if loss:
+                stream.send(source.parity(first + 1))
+        stream.idle(300)
 
     write_case("admission", stream, stream.counter_blocks())
 
