@@ -76,7 +76,10 @@
       "+test=schedule",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=admission",
+      "+test=stream",
+      "+test=cut"
     ]
   },
   "spec": "doc/specification.rst",
