@@ -190,7 +190,17 @@ frame scheduled at sample s carries bootstrap sample 0, the bootstrap takes
 symbol is N + Gs samples: the Gs guard samples, samples 0 to N - Gs - 1, and the
 Gs samples replayed. ``duc_frame`` rises with bootstrap sample 0 and falls
 after the last sample of the frame. A frame still running at the next frame's
-bootstrap sample 0 is cut there.
+bootstrap sample 0 is cut there. That slot belongs to the next frame, so the
+cut frame gets no ``ifft_ready`` and counts no underflow in it.
+
+A ``boot_start`` that comes while a bootstrap is still being produced starts
+the bootstrap path over for the new frame, whose bootstrap is then exact from
+sample 0. The path cannot produce both, so the running frame's bootstrap
+samples from the one after the new ``boot_start`` tick to the one before the
+new frame's sample 0 are sent as zero with ``duc_frame`` high. These are at
+most 9 samples at the default ``TAPS_PER_PHASE`` of 12, one less than the
+lead. The running frame's other samples before the cut, preamble samples
+included, go out as usual.
 
 ==============================================================================
 Tunnel packet format
@@ -584,7 +594,9 @@ The outcomes are listed below.
      - nothing is taken or discarded
 
 After a frame ends or is missed, frame number F + 1 is expected until the next
-``boot_start`` names another. The emitter decides from the port as registered
+``boot_start`` names another. A frame whose bootstrap is still running when a
+newer ``boot_start`` names another keeps its ``ifft_first`` held for its
+preamble until it is cut. The emitter decides from the port as registered
 one cycle earlier, so a sample that becomes valid less than 2 cycles before a
 slot's ``ifft_ready`` cycle can be taken without its ``ifft_first`` being
 checked. The modulator should therefore present a frame's first sample at

@@ -509,7 +509,10 @@ after the scheduler takes it. A record whose start tick has been reached or
 passed while it is armed, including one whose tick a pulse on ``tod_pps``
 skips, is discarded and counted late. At
 ``boot_start`` the record is handed to the bootstrap and the emitter and is
-held until the next start.
+held until the next start. A ``boot_start`` that comes while a bootstrap is
+still being produced clears the bootstrap path and starts the new record at
+once, so its bootstrap keeps the exact lead. The interface specification,
+section Output, gives what the cut bootstrap sends in its place.
 
 BOOT_LEAD is the resampler delay m plus the fixed pipeline latency of the
 bootstrap path, 4 ticks (``BOOT_PIPELINE_TICKS`` in ``tfe_pkg``). The
@@ -666,6 +669,8 @@ of the scheduled record, as d = (``ifft_frame`` - frame number) mod 256.
 * After a frame ends, the next frame number is expected until the next
   ``boot_start`` names another. Nothing is discarded before the first
   ``boot_start`` after a reset.
+* A frame whose bootstrap is still running when a newer ``boot_start`` names
+  another keeps its ``ifft_first`` held for its preamble until it is cut.
 
 A frame is missed when the first preamble slot does not find the ``ifft_first``
 of that frame (another frame's first sample, or a sample from the middle of a
@@ -685,7 +690,8 @@ Output
 
 ``duc_frame`` rises with bootstrap sample 0 and stays 1 to the last sample of
 the frame. A frame that is still running at the next frame's bootstrap sample 0
-is cut there. Outside a frame ``duc_i`` and ``duc_q`` are zero and
+is cut there, and it takes no sample and counts no underflow in that slot.
+Outside a frame ``duc_i`` and ``duc_q`` are zero and
 ``duc_frame`` is 0. ``duc_valid`` strobes every 15 cycles at all times outside
 a core reset.
 

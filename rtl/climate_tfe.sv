@@ -99,6 +99,7 @@ module climate_tfe #(
 
   // Bootstrap to emitter
   logic        boot_valid;
+  logic        boot_first_next;
   logic [15:0] boot_i;
   logic [15:0] boot_q;
   logic        boot_busy;
@@ -258,41 +259,42 @@ module climate_tfe #(
   tfe_bootstrap #(
     .TAPS_PER_PHASE (TAPS_PER_PHASE)
   ) u_bootstrap (
-    .clk          (core_clk),
-    .rst_n        (core_reset_n),
-    .scan_en      (scan_en),
-    .sample_tick  (sample_tick),
-    .boot_start   (boot_start),
-    .start_record (start_record),
-    .boot_valid   (boot_valid),
-    .boot_i       (boot_i),
-    .boot_q       (boot_q),
-    .boot_busy    (boot_busy),
-    .load_valid   (load_valid),
-    .load_addr    (load_addr),
-    .load_data    (load_data),
-    .load_done    (load_done),
-    .load_error   (load_error),
-    .boot0_enable (boot0_enable),
-    .boot0_write  (boot0_write),
-    .boot0_addr   (boot0_addr),
-    .boot0_wdata  (boot0_wdata),
-    .boot0_rdata  (boot0_rdata),
-    .boot1_enable (boot1_enable),
-    .boot1_write  (boot1_write),
-    .boot1_addr   (boot1_addr),
-    .boot1_wdata  (boot1_wdata),
-    .boot1_rdata  (boot1_rdata),
-    .boot2_enable (boot2_enable),
-    .boot2_write  (boot2_write),
-    .boot2_addr   (boot2_addr),
-    .boot2_wdata  (boot2_wdata),
-    .boot2_rdata  (boot2_rdata),
-    .boot3_enable (boot3_enable),
-    .boot3_write  (boot3_write),
-    .boot3_addr   (boot3_addr),
-    .boot3_wdata  (boot3_wdata),
-    .boot3_rdata  (boot3_rdata)
+    .clk             (core_clk),
+    .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
+    .sample_tick     (sample_tick),
+    .boot_start      (boot_start),
+    .start_record    (start_record),
+    .boot_valid      (boot_valid),
+    .boot_first_next (boot_first_next),
+    .boot_i          (boot_i),
+    .boot_q          (boot_q),
+    .boot_busy       (boot_busy),
+    .load_valid      (load_valid),
+    .load_addr       (load_addr),
+    .load_data       (load_data),
+    .load_done       (load_done),
+    .load_error      (load_error),
+    .boot0_enable    (boot0_enable),
+    .boot0_write     (boot0_write),
+    .boot0_addr      (boot0_addr),
+    .boot0_wdata     (boot0_wdata),
+    .boot0_rdata     (boot0_rdata),
+    .boot1_enable    (boot1_enable),
+    .boot1_write     (boot1_write),
+    .boot1_addr      (boot1_addr),
+    .boot1_wdata     (boot1_wdata),
+    .boot1_rdata     (boot1_rdata),
+    .boot2_enable    (boot2_enable),
+    .boot2_write     (boot2_write),
+    .boot2_addr      (boot2_addr),
+    .boot2_wdata     (boot2_wdata),
+    .boot2_rdata     (boot2_rdata),
+    .boot3_enable    (boot3_enable),
+    .boot3_write     (boot3_write),
+    .boot3_addr      (boot3_addr),
+    .boot3_wdata     (boot3_wdata),
+    .boot3_rdata     (boot3_rdata)
   );
 
   tfe_emitter u_emitter (
@@ -303,6 +305,7 @@ module climate_tfe #(
     .boot_start            (boot_start),
     .start_record          (start_record),
     .boot_valid            (boot_valid),
+    .boot_first_next       (boot_first_next),
     .boot_i                (boot_i),
     .boot_q                (boot_q),
     .ifft_i                (ifft_i),

@@ -12,6 +12,7 @@ module tfe_bootstrap #(
   input  logic                 boot_start,
   input  tfe_pkg::frame_t      start_record,
   output logic                 boot_valid,
+  output logic                 boot_first_next,
   output logic [15:0]          boot_i,
   output logic [15:0]          boot_q,
   output logic                 boot_busy,
@@ -45,6 +46,7 @@ module tfe_bootstrap #(
   localparam int CYCLES_PER_SAMPLE = tfe_pkg::CYCLES_PER_SAMPLE;
   localparam int DELAY             = tfe_pkg::filter_delay(TAPS_PER_PHASE);
   localparam int LAST_OUTPUT       = DELAY + tfe_pkg::BOOT_SAMPLES - 1;
+  localparam int BOOT_LEAD         = tfe_pkg::boot_lead(TAPS_PER_PHASE);
 
   // Output n is computed in slot n + FIRST_COMPUTE_SLOT at COMPUTE_CYCLE and
   // driven at tick n + BOOT_PIPELINE_TICKS. COMPUTE_CYCLE keeps the result of
@@ -106,8 +108,10 @@ module tfe_bootstrap #(
   logic [14:0] output_index;
   logic        finished;
 
+  // A start while a bootstrap runs begins the new one at once, so the new
+  // frame keeps its exact lead and the running one is cut at its sample 0.
   always_comb begin
-    accept_start = start_q && !running;
+    accept_start = start_q;
     compute      = running
                 && (slot_cycle == 4'(COMPUTE_CYCLE))
                 && (slot_index >= 15'(FIRST_COMPUTE_SLOT))
@@ -150,6 +154,57 @@ module tfe_bootstrap #(
   end
 
   assign boot_busy = running;
+
+  // The gated pipeline is cleared one cycle after a start, when its clock
+  // also runs for a start from idle.
+  logic pipe_clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe_clear <= 1'b0;
+    end else begin
+      pipe_clear <= accept_start;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Bootstrap sample 0 notice
+  // --------------------------------------------------------------------------
+
+  // boot_first_next comes with the strobe of the slot before bootstrap sample
+  // 0, so the emitter can end the running frame before that slot is decided.
+  // A start that cuts a bootstrap still in its lead keeps the older sample 0
+  // in first_wait, counted in slots, because the older frame begins there.
+  localparam int FIRST_NOTICE_SLOT = BOOT_LEAD - 2;
+
+  logic       first_pending;
+  logic [4:0] first_wait;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_pending   <= 1'b0;
+      first_wait      <= '0;
+      boot_first_next <= 1'b0;
+    end else begin
+      boot_first_next <= 1'b0;
+      if (accept_start) begin
+        if (running && !first_pending && slot_index <= 15'(FIRST_NOTICE_SLOT)) begin
+          first_pending <= 1'b1;
+          first_wait    <= 5'(FIRST_NOTICE_SLOT) - slot_index[4:0];
+        end
+      end else if (running && slot_cycle == 4'(LOAD_CYCLE)) begin
+        if (slot_index == 15'(FIRST_NOTICE_SLOT)) begin
+          boot_first_next <= 1'b1;
+        end
+        if (first_pending && first_wait == 5'd0) begin
+          first_pending   <= 1'b0;
+          boot_first_next <= 1'b1;
+        end else if (first_pending) begin
+          first_wait <= first_wait - 5'd1;
+        end
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Clock gate
@@ -195,7 +250,7 @@ module tfe_bootstrap #(
       segment_rotated = (segment == 2'd0);
     end
     read_address = position + shift_q[11 * symbol +: 11];
-    issue        = running && !sequence_done && (credits != 3'd0) && (issue_wait == 2'd0);
+    issue        = running && !start_q && !sequence_done && (credits != 3'd0) && (issue_wait == 2'd0);
     segment_end  = (remaining == 12'd1);
     next_segment = (segment == 2'd2) ? 2'd0 : segment + 2'd1;
   end
@@ -396,6 +451,14 @@ module tfe_bootstrap #(
         request_delay[k] <= request_delay[k-1];
       end
       selected_request <= read_request;
+
+      // Reads of a cut bootstrap still in flight
+      if (pipe_clear) begin
+        for (int k = 1; k < READ_STAGES; k++) begin
+          request_delay[k] <= '0;
+        end
+        selected_request <= '0;
+      end
     end
   end
 
@@ -423,6 +486,7 @@ module tfe_bootstrap #(
   tfe_rotator u_rotator (
     .clk         (gated_clk),
     .rst_n       (rst_n),
+    .clear       (pipe_clear),
     .phase_valid (issue),
     .phase       (rotation_phase),
     .in_valid    (selected_request.valid),
@@ -439,20 +503,11 @@ module tfe_bootstrap #(
   // Prefetch FIFO
   // --------------------------------------------------------------------------
 
-  logic        pipe_clear;
   logic [31:0] fifo_data [FIFO_DEPTH];
   logic [1:0]  fifo_read;
   logic [1:0]  fifo_write;
   logic [2:0]  fifo_count;
   logic        fifo_empty;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pipe_clear <= 1'b0;
-    end else begin
-      pipe_clear <= accept_start;
-    end
-  end
 
   always_comb begin
     fifo_empty = (fifo_count == 3'd0);

@@ -14,6 +14,7 @@ module tfe_emitter
   input  frame_t      start_record,
 
   input  logic        boot_valid,
+  input  logic        boot_first_next,
   input  logic [15:0] boot_i,
   input  logic [15:0] boot_q,
 
@@ -51,7 +52,7 @@ module tfe_emitter
   input  logic [63:0] guard2_rdata
 );
 
-  localparam logic [13:0] BOOT_LAST_COUNT = 14'(BOOT_SAMPLES - 1);
+  localparam logic [13:0] BOOT_COUNT = 14'(BOOT_SAMPLES);
 
   // Decision cycles, counted from the tick cycle (0). Guard reads are issued
   // two cycles ahead of the tick and ifft_ready is raised one cycle ahead.
@@ -90,6 +91,7 @@ module tfe_emitter
   logic        ready_previous;
 
   logic        boot_in_valid;
+  logic        first_next;
   logic [15:0] boot_in_i;
   logic [15:0] boot_in_q;
 
@@ -107,10 +109,12 @@ module tfe_emitter
       in_valid       <= 1'b0;
       ready_previous <= 1'b0;
       boot_in_valid  <= 1'b0;
+      first_next     <= 1'b0;
     end else begin
       in_valid       <= ifft_valid;
       ready_previous <= ifft_ready;
       boot_in_valid  <= boot_valid;
+      first_next     <= boot_first_next;
     end
   end
 
@@ -122,6 +126,7 @@ module tfe_emitter
   // ---------------------------------------------------------------------------
 
   logic [3:0] period_cycle;
+  logic       sample_tick_delayed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -196,7 +201,6 @@ module tfe_emitter
   logic [15:0] txid_amplitude;
 
   body_t       body;
-  logic        boot_pending;
   logic [13:0] boot_left;
   logic        in_boot;
   logic [7:0]  wanted_frame;
@@ -206,12 +210,12 @@ module tfe_emitter
   logic        start_check;
   logic        start_good;
 
-  assign in_boot     = boot_pending | (boot_left != 14'd0);
+  assign in_boot     = boot_left != 14'd0;
   assign start_check = sample_tick & slot_start & ready_previous;
   assign start_good  = taken & in_first & (in_frame == frame_number);
 
   always_ff @(posedge clk) begin
-    if (boot_in_valid && boot_pending) begin
+    if (first_next) begin
       frame_number    <= start_record.frame_number;
       frame_subframes <= start_record.subframes;
       txid_amplitude  <= txid_level_amplitude(start_record.txid_level);
@@ -230,7 +234,6 @@ module tfe_emitter
       symbols_left  <= '0;
       segment_index <= '0;
       body          <= BODY_NONE;
-      boot_pending  <= 1'b0;
       boot_left     <= '0;
       wanted_frame  <= '0;
       wanted_valid  <= 1'b0;
@@ -242,13 +245,19 @@ module tfe_emitter
       txid_load    <= 1'b0;
 
       // Bootstrap count
-      if (boot_in_valid && boot_pending) begin
-        // A frame still running when the next bootstrap begins is cut here.
-        boot_pending <= 1'b0;
-        boot_left    <= BOOT_LAST_COUNT;
-        slot_kind    <= SLOT_IDLE;
-        body         <= BODY_NONE;
-      end else if (boot_in_valid && boot_left != 14'd0) begin
+      if (first_next) begin
+        // The coming slot is bootstrap sample 0, so a frame still running is
+        // cut before that slot's ifft_ready and underflow are decided. The
+        // new record is read here, as the running frame no longer needs it.
+        boot_left     <= BOOT_COUNT;
+        slot_kind     <= SLOT_IDLE;
+        slot_start    <= 1'b0;
+        slot_txid     <= 1'b0;
+        body          <= BODY_NONE;
+        next_request  <= 1'b1;
+        next_index    <= 3'd0;
+        txid_load     <= 1'b1;
+      end else if (sample_tick_delayed && boot_left != 14'd0) begin
         boot_left <= boot_left - 14'd1;
         if (boot_left == 14'd1) begin
           slot_kind     <= SLOT_STORE;
@@ -262,7 +271,6 @@ module tfe_emitter
           segment_index <= 3'd0;
           next_request  <= 1'b1;
           next_index    <= 3'd1;
-          txid_load     <= 1'b1;
         end
       end
 
@@ -330,11 +338,8 @@ module tfe_emitter
 
       // Frame start, placed last so that its frame number wins
       if (boot_start) begin
-        boot_pending <= 1'b1;
         wanted_frame <= start_record.frame_number;
         wanted_valid <= 1'b1;
-        next_request <= 1'b1;
-        next_index   <= 3'd0;
       end
     end
   end
@@ -349,6 +354,7 @@ module tfe_emitter
   logic discard_sample;
   logic ready_discard;
   logic ready_discard_previous;
+  logic running_first;
 
   assign slot_needs_sample = (slot_kind == SLOT_STORE || slot_kind == SLOT_PASS)
                            & (body != BODY_MISSED);
@@ -363,9 +369,12 @@ module tfe_emitter
   // so the view is also current for the slot handshake.
   assign discard_window = (slot_kind == SLOT_IDLE || body == BODY_MISSED)
                         & (sample_tick || period_cycle <= DISCARD_LAST);
+  // A newer start names its frame before the frame in its bootstrap has been
+  // cut, and that frame's first sample is kept for its preamble until then.
+  assign running_first  = in_boot & (in_frame == frame_number);
   assign discard_sample = discard_window & wanted_valid & in_valid
                         & ~ifft_ready & ~ready_previous
-                        & (!in_first || frame_older(in_frame, wanted_frame));
+                        & (!in_first || (frame_older(in_frame, wanted_frame) & ~running_first));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -483,7 +492,6 @@ module tfe_emitter
   logic        sample_store_last;
   logic [12:0] sample_index;
   logic        sample_txid;
-  logic        sample_tick_delayed;
   logic        underflow_next;
   logic        discarded_next;
   logic        slot_used_sample;
@@ -594,9 +602,9 @@ module tfe_emitter
     end else begin
       duc_valid <= sample_tick_delayed;
       if (sample_tick_delayed) begin
-        if (boot_in_valid && in_boot) begin
-          duc_i     <= boot_in_i;
-          duc_q     <= boot_in_q;
+        if (in_boot) begin
+          duc_i     <= boot_in_valid ? boot_in_i : '0;
+          duc_q     <= boot_in_valid ? boot_in_q : '0;
           duc_frame <= 1'b1;
         end else if (sample_in_frame) begin
           duc_i     <= overlay_i;

@@ -5,6 +5,7 @@
 module tfe_rotator (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               clear,
   input  logic               phase_valid,
   input  logic [10:0]        phase,
   input  logic               in_valid,
@@ -51,6 +52,9 @@ module tfe_rotator (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      valid_1 <= 1'b0;
+      valid_2 <= 1'b0;
+    end else if (clear) begin
       valid_1 <= 1'b0;
       valid_2 <= 1'b0;
     end else begin
@@ -111,6 +115,9 @@ module tfe_rotator (
     if (!rst_n) begin
       step_active <= 1'b0;
       step        <= '0;
+    end else if (clear) begin
+      step_active <= 1'b0;
+      step        <= '0;
     end else if (start) begin
       step_active <= 1'b1;
       step        <= '0;
@@ -157,6 +164,9 @@ module tfe_rotator (
     if (!rst_n) begin
       partial_valid <= 1'b0;
       product_valid <= 1'b0;
+    end else if (clear) begin
+      partial_valid <= 1'b0;
+      product_valid <= 1'b0;
     end else begin
       partial_valid <= step_active;
       product_valid <= partial_valid;
@@ -183,6 +193,9 @@ module tfe_rotator (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sums_done <= 1'b0;
+      out_valid <= 1'b0;
+    end else if (clear) begin
       sums_done <= 1'b0;
       out_valid <= 1'b0;
     end else begin
