@@ -511,8 +511,8 @@ skips, is discarded and counted late. At
 ``boot_start`` the record is handed to the bootstrap and the emitter and is
 held until the next start. A ``boot_start`` that comes while a bootstrap is
 still being produced clears the bootstrap path and starts the new record at
-once, so its bootstrap keeps the exact lead. The interface specification,
-section Output, gives what the cut bootstrap sends in its place.
+once, so its bootstrap keeps the exact lead. The Output section of the
+interface specification gives what the cut frame sends in the meantime.
 
 BOOT_LEAD is the resampler delay m plus the fixed pipeline latency of the
 bootstrap path, 4 ticks (``BOOT_PIPELINE_TICKS`` in ``tfe_pkg``). The
