@@ -258,6 +258,8 @@ its payload type is not 96 or 97, it is shorter than its header (12 bytes, or
 28 for parity), its payload is not a whole number of 8-byte words (last word
 ``tun_tkeep`` other than 0x0F), its payload exceeds 1,024 bytes, or it is a
 parity packet with D = 1, L not 4, NA not 4, or SNBase outside the first row.
+A malformed packet is counted as malformed only, whatever its SN, and it never
+loads the emission pointer.
 
 ==============================================================================
 Inner packet format
@@ -507,7 +509,8 @@ outcome is the one below, whatever their order within the cycle:
 * A data packet for an SN whose recovery is running or finished is a duplicate
   and is dropped and counted. Once the pointer has passed that SN, a late copy
   is dropped as old instead. Recovery never starts for an SN that is being
-  received or whose header word arrives in the same cycle.
+  received or whose header word is passed to the slot table in the same
+  cycle.
 * A parity packet for an SNBase whose parity slot is already full is dropped
   and counted as parity dropped, and so is parity whose SNBase is 32 or more
   ahead of the pointer. Parity whose column closes before its ``tun_tlast`` is

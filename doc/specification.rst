@@ -253,15 +253,27 @@ same cycle missed setup by 0.295 ns, because one register fanned out to all
    * - 16 <= d < 32
      - held until d < 16 and the slot is released, then written
    * - 32 <= d < 32,768
-     - resynchronisation. The packet is held while ``ptr`` steps through
-       every owned slot, emitting valid or rebuilt packets and counting the
-       rest lost without waiting (at most 32 steps). The drain also waits for
-       a recovery or a readout in progress. Then ``ptr`` is loaded with SN
-       and the packet is written.
+     - resynchronisation. The packet is held. If its ``tun_tlast`` word is
+       in the input buffer and the packet is malformed, it is dropped whole.
+       Otherwise, once that word is in the buffer or the buffer is full,
+       ``ptr`` steps through every owned slot, emitting valid or rebuilt
+       packets and counting the rest lost without waiting (at most 32
+       steps). The drain also waits for a recovery or a readout in progress.
+       Then ``ptr`` is unloaded, and the packet is written and loads ``ptr``
+       as the first data packet after a core reset does.
    * - d >= 32,768 (behind the pointer)
      - dropped whole, counted as old
    * - d < 32 and SN already valid, or rebuilt or being rebuilt by recovery
      - dropped whole, counted as duplicate
+
+A verdict that drops a packet is counted at the packet's ``tun_tlast``, once
+the packet is known to be well formed, and a malformed packet is counted as
+malformed only, whatever its SN. A resynchronisation is counted when its
+packet loads ``ptr``. A drain that has begun for a packet that then proves
+malformed still ends as above, so every slot is free, every SN of the owned
+columns has been emitted or counted lost, reassembly has received a loss
+marker and ``ptr`` is unloaded. The next well-formed data packet loads
+``ptr``, and no resynchronisation is counted.
 
 A parity packet is written to its column's parity slot together with its
 SNBase. It is held in the same way while that parity slot is owned by an older
@@ -274,15 +286,17 @@ and counted as parity dropped when:
   column,
 * its SNBase is 32 or more ahead of ``ptr``, since parity never causes a
   resynchronisation,
-* it arrives after a core reset before the first data packet.
+* it arrives while ``ptr`` is unloaded and no data packet is loading it.
 
 Parity that was admitted but whose column closes before its ``tun_tlast`` is
 freed at ``tun_tlast`` and counted as parity dropped.
 
 After a core reset the ingress discards every word up to and including the
 first ``tun_tlast``, because that packet may have been cut by the reset. This
-also drops one whole packet when the reset fell between packets. The ingress
-then loads ``ptr`` from the SN of the first data packet.
+also drops one whole packet when the reset fell between packets. The first
+well-formed data packet then loads ``ptr`` from its SN at its ``tun_tlast``.
+Packets that follow it are held until then, and if it proves malformed, the
+next data packet loads ``ptr`` instead.
 
 Recovery and emission
 ---------------------
@@ -367,9 +381,11 @@ of these holds:
 * A resynchronisation is draining the slots.
 
 The pointer never skips an SN that the ingress is holding or writing, or whose
-header word arrives in that same cycle, and never while the recovery of that
-SN can start or is running. A packet that has been admitted is therefore never
-lost by the wait.
+header word is passed to the slot table in that same cycle, and never while
+the recovery of that SN can start or is running. A packet that has been
+admitted is therefore never lost by the wait. A header word that waits behind
+a held packet is not seen yet, so a drain or an expired wait can skip its SN,
+and the packet is then dropped as old.
 
 The wait also runs while the front end sends nothing. A pause in the tunnel
 longer than ``TUNNEL_WAIT`` lets the pointer skip SNs that have not been sent

@@ -18,10 +18,13 @@ module tfe_ingress (
   output logic [15:0] query_sn,
   output logic [15:0] query_offset,
   output logic [15:0] query_timestamp,
+  output logic        query_tail_seen,
+  output logic        query_tail_bad,
+  output logic        query_tail_closed,
   output logic        header_valid,
   output logic [15:0] header_sn,
   input  logic        verdict_valid,
-  input  logic        verdict_write,
+  input  logic [2:0]  verdict_kind,
   input  logic [3:0]  verdict_slot,
 
   output logic        commit_valid,
@@ -36,12 +39,21 @@ module tfe_ingress (
   output logic [9:0]  write_addr,
   output logic [63:0] write_data,
 
+  output logic        event_old,
+  output logic        event_duplicate,
+  output logic        event_parity_dropped,
   output logic        event_malformed
 );
 
   localparam logic [6:0] PT_DATA   = 7'd97;
   localparam logic [6:0] PT_PARITY = 7'd96;
   localparam int         DEPTH     = 8;
+
+  localparam logic [2:0] VERDICT_WRITE     = 3'd0;
+  localparam logic [2:0] VERDICT_OLD       = 3'd1;
+  localparam logic [2:0] VERDICT_DUPLICATE = 3'd2;
+  localparam logic [2:0] VERDICT_PARITY    = 3'd3;
+  localparam logic [2:0] VERDICT_MALFORMED = 3'd4;
 
   // ---------------------------------------------------------------------------
   // Port registers
@@ -260,8 +272,10 @@ module tfe_ingress (
 
   assign h_stall = (issue_query | issue_malformed) & (query_valid | queue_full);
 
-  // Data header in this cycle, seen by the skip and recovery decisions
-  assign header_valid = issue_query & first_word;
+  // Data header passed on in this cycle, seen by the skip and recovery
+  // decisions. A header that waits behind a held query is not counted, or a
+  // drain for that query would wait for it.
+  assign header_valid = issue_query & first_word & ~h_stall & ~w_stall;
   assign header_sn    = {h_data[23:16], h_data[31:24]};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -271,6 +285,54 @@ module tfe_ingress (
       query_valid <= 1'b0;
     end else if (issue_query && !h_stall && !w_stall) begin
       query_valid <= 1'b1;
+    end
+  end
+
+  // End of the queried packet, from the words that have passed the header
+  // stage, the word in it and the input buffer. A resynchronising packet is
+  // judged by it before the slots are drained for it.
+  logic tail_open;
+  logic tail_passed;
+  logic tail_passed_bad;
+  logic buffer_seen;
+  logic buffer_bad;
+
+  always_comb begin
+    buffer_seen = 1'b0;
+    buffer_bad  = 1'b0;
+    for (int k = DEPTH - 1; k >= 0; k--) begin
+      if (4'(k) < fifo_count && fifo_last[fifo_read_ptr + 3'(k)]) begin
+        buffer_seen = 1'b1;
+        buffer_bad  = fifo_keep[fifo_read_ptr + 3'(k)] != 8'h0F;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_open         <= 1'b0;
+      tail_passed       <= 1'b0;
+      tail_passed_bad   <= 1'b0;
+      query_tail_seen   <= 1'b0;
+      query_tail_bad    <= 1'b0;
+      query_tail_closed <= 1'b0;
+    end else begin
+      if (issue_query && !h_stall && !w_stall) begin
+        tail_open       <= 1'b1;
+        tail_passed     <= 1'b0;
+        query_tail_seen <= buffer_seen;
+        query_tail_bad  <= buffer_bad;
+      end else begin
+        if (tail_open && h_valid && h_last && !h_stall && !w_stall) begin
+          tail_open       <= 1'b0;
+          tail_passed     <= 1'b1;
+          tail_passed_bad <= h_keep != 8'h0F;
+        end
+        query_tail_seen <= tail_passed | (tail_open & ((h_valid & h_last) | buffer_seen));
+        query_tail_bad  <= tail_passed ? tail_passed_bad
+                         : (h_valid && h_last) ? h_keep != 8'h0F : buffer_bad;
+      end
+      query_tail_closed <= ~tun_tready & ~in_ready;
     end
   end
 
@@ -287,23 +349,23 @@ module tfe_ingress (
   // Verdict queue, one entry a packet in arrival order
   // ---------------------------------------------------------------------------
 
-  logic [1:0] verdict_kind [4];   // [1] malformed, [0] write
-  logic [3:0] verdict_target [4];
+  logic [2:0] queue_kind [4];
+  logic [3:0] queue_slot [4];
   logic [1:0] queue_write_ptr;
   logic [1:0] queue_read_ptr;
   logic [2:0] queue_count;
   logic       queue_push;
   logic       queue_pop;
-  logic [1:0] push_kind;
+  logic [2:0] push_kind;
 
   assign queue_full = queue_count == 3'd4;
   assign queue_push = verdict_valid | (issue_malformed & ~h_stall & ~w_stall);
-  assign push_kind  = verdict_valid ? {1'b0, verdict_write} : 2'b10;
+  assign push_kind  = verdict_valid ? verdict_kind : VERDICT_MALFORMED;
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
-      verdict_kind[queue_write_ptr]   <= push_kind;
-      verdict_target[queue_write_ptr] <= verdict_slot;
+      queue_kind[queue_write_ptr] <= push_kind;
+      queue_slot[queue_write_ptr] <= verdict_slot;
     end
   end
 
@@ -384,8 +446,8 @@ module tfe_ingress (
   logic [7:0]  payload_index;
   logic        payload_word;
   logic        needs_verdict;
+  logic [2:0]  head_kind;
   logic        head_write;
-  logic        head_malformed;
   logic [3:0]  head_slot;
   logic [7:0]  payload_words;
   logic        length_good;
@@ -393,9 +455,9 @@ module tfe_ingress (
   assign payload_index  = w_index - (w_parity ? 8'd4 : 8'd2);
   assign payload_word   = w_payload;
   assign needs_verdict  = w_valid & (payload_word | w_last);
-  assign head_write     = verdict_kind[queue_read_ptr][0];
-  assign head_malformed = verdict_kind[queue_read_ptr][1];
-  assign head_slot      = verdict_target[queue_read_ptr];
+  assign head_kind      = queue_kind[queue_read_ptr];
+  assign head_write     = head_kind == VERDICT_WRITE;
+  assign head_slot      = queue_slot[queue_read_ptr];
 
   assign w_stall = needs_verdict & ((queue_count == 3'd0) | (w_last & commit_valid));
 
@@ -416,10 +478,19 @@ module tfe_ingress (
     if (!rst_n) begin
       write           <= 1'b0;
       commit_valid    <= 1'b0;
-      event_malformed <= 1'b0;
+      event_old            <= 1'b0;
+      event_duplicate      <= 1'b0;
+      event_parity_dropped <= 1'b0;
+      event_malformed      <= 1'b0;
     end else begin
-      write           <= w_valid & ~w_stall & payload_word & head_write & ~payload_index[7];
-      event_malformed <= queue_pop & (head_malformed | (head_write & ~length_good));
+      write <= w_valid & ~w_stall & payload_word & head_write & ~payload_index[7];
+
+      // Drop verdicts count at the packet's end, and a malformed packet
+      // counts as malformed only
+      event_old            <= queue_pop & length_good & (head_kind == VERDICT_OLD);
+      event_duplicate      <= queue_pop & length_good & (head_kind == VERDICT_DUPLICATE);
+      event_parity_dropped <= queue_pop & length_good & (head_kind == VERDICT_PARITY);
+      event_malformed      <= queue_pop & ((head_kind == VERDICT_MALFORMED) | ~length_good);
       if (commit_ready) begin
         commit_valid <= 1'b0;
       end else if (queue_pop && head_write) begin

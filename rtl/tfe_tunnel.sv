@@ -62,7 +62,10 @@ module tfe_tunnel (
   logic [15:0] query_offset;
   logic [15:0] query_timestamp;
   logic        verdict_valid;
-  logic        verdict_write;
+  logic [2:0]  verdict_kind;
+  logic        query_tail_seen;
+  logic        query_tail_bad;
+  logic        query_tail_closed;
   logic [3:0]  verdict_slot;
   logic        commit_valid;
   logic        commit_parity;
@@ -70,6 +73,13 @@ module tfe_tunnel (
   logic        commit_good;
   logic [7:0]  commit_words;
   logic        commit_ready;
+
+  // Parity drops, at the packet's end or at a commit into a closed column.
+  // A commit holds the next packet's end back, so the two never coincide.
+  logic        ingress_parity_dropped;
+  logic        slots_parity_dropped;
+
+  assign event_parity_dropped = ingress_parity_dropped | slots_parity_dropped;
 
   // Slot table to recovery
   logic        recovery_start;
@@ -110,35 +120,41 @@ module tfe_tunnel (
   logic        reassembly_grant;
 
   tfe_ingress u_ingress (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .tun_tdata       (tun_tdata),
-    .tun_tkeep       (tun_tkeep),
-    .tun_tlast       (tun_tlast),
-    .tun_tvalid      (tun_tvalid),
-    .tun_tready      (tun_tready),
-    .header_valid    (header_valid),
-    .header_sn       (header_sn),
-    .query_valid     (query_valid),
-    .query_parity    (query_parity),
-    .query_sn        (query_sn),
-    .query_offset    (query_offset),
-    .query_timestamp (query_timestamp),
-    .verdict_valid   (verdict_valid),
-    .verdict_write   (verdict_write),
-    .verdict_slot    (verdict_slot),
-    .commit_valid    (commit_valid),
-    .commit_parity   (commit_parity),
-    .commit_slot     (commit_slot),
-    .commit_good     (commit_good),
-    .commit_words    (commit_words),
-    .commit_ready    (commit_ready),
-    .write           (ingress_write),
-    .write_memory    (ingress_memory),
-    .write_addr      (ingress_addr),
-    .write_data      (ingress_wdata),
-    .event_malformed (event_malformed)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_en              (scan_en),
+    .tun_tdata            (tun_tdata),
+    .tun_tkeep            (tun_tkeep),
+    .tun_tlast            (tun_tlast),
+    .tun_tvalid           (tun_tvalid),
+    .tun_tready           (tun_tready),
+    .header_valid         (header_valid),
+    .header_sn            (header_sn),
+    .query_valid          (query_valid),
+    .query_parity         (query_parity),
+    .query_sn             (query_sn),
+    .query_offset         (query_offset),
+    .query_timestamp      (query_timestamp),
+    .query_tail_seen      (query_tail_seen),
+    .query_tail_bad       (query_tail_bad),
+    .query_tail_closed    (query_tail_closed),
+    .verdict_valid        (verdict_valid),
+    .verdict_kind         (verdict_kind),
+    .verdict_slot         (verdict_slot),
+    .commit_valid         (commit_valid),
+    .commit_parity        (commit_parity),
+    .commit_slot          (commit_slot),
+    .commit_good          (commit_good),
+    .commit_words         (commit_words),
+    .commit_ready         (commit_ready),
+    .write                (ingress_write),
+    .write_memory         (ingress_memory),
+    .write_addr           (ingress_addr),
+    .write_data           (ingress_wdata),
+    .event_old            (event_old),
+    .event_duplicate      (event_duplicate),
+    .event_parity_dropped (ingress_parity_dropped),
+    .event_malformed      (event_malformed)
   );
 
   tfe_tunnel_slots u_slots (
@@ -153,8 +169,11 @@ module tfe_tunnel (
     .query_sn              (query_sn),
     .query_offset          (query_offset),
     .query_timestamp       (query_timestamp),
+    .query_tail_seen       (query_tail_seen),
+    .query_tail_bad        (query_tail_bad),
+    .query_tail_closed     (query_tail_closed),
     .verdict_valid         (verdict_valid),
-    .verdict_write         (verdict_write),
+    .verdict_kind          (verdict_kind),
     .verdict_slot          (verdict_slot),
     .commit_valid          (commit_valid),
     .commit_parity         (commit_parity),
@@ -178,11 +197,9 @@ module tfe_tunnel (
     .emit_ready            (emit_ready),
     .emit_done             (emit_done),
     .emit_done_ready       (emit_done_ready),
-    .event_old             (event_old),
-    .event_duplicate       (event_duplicate),
     .event_lost            (event_lost),
     .event_rebuilt         (event_rebuilt),
-    .event_parity_dropped  (event_parity_dropped),
+    .event_parity_dropped  (slots_parity_dropped),
     .event_resync          (event_resync)
   );
 

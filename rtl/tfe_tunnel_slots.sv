@@ -15,8 +15,11 @@ module tfe_tunnel_slots (
   input  logic [15:0] query_sn,
   input  logic [15:0] query_offset,
   input  logic [15:0] query_timestamp,
+  input  logic        query_tail_seen,
+  input  logic        query_tail_bad,
+  input  logic        query_tail_closed,
   output logic        verdict_valid,
-  output logic        verdict_write,
+  output logic [2:0]  verdict_kind,
   output logic [3:0]  verdict_slot,
 
   input  logic        commit_valid,
@@ -44,8 +47,6 @@ module tfe_tunnel_slots (
   input  logic        emit_done,
   output logic        emit_done_ready,
 
-  output logic        event_old,
-  output logic        event_duplicate,
   output logic        event_lost,
   output logic        event_rebuilt,
   output logic        event_parity_dropped,
@@ -63,6 +64,12 @@ module tfe_tunnel_slots (
   localparam logic [1:0] EMIT_DATA    = 2'd0;
   localparam logic [1:0] EMIT_REBUILT = 2'd1;
   localparam logic [1:0] EMIT_LOST    = 2'd2;
+
+  localparam logic [2:0] VERDICT_WRITE     = 3'd0;
+  localparam logic [2:0] VERDICT_OLD       = 3'd1;
+  localparam logic [2:0] VERDICT_DUPLICATE = 3'd2;
+  localparam logic [2:0] VERDICT_PARITY    = 3'd3;
+  localparam logic [2:0] VERDICT_MALFORMED = 3'd4;
 
   // ---------------------------------------------------------------------------
   // Tables and pointer
@@ -83,7 +90,8 @@ module tfe_tunnel_slots (
   logic [15:0]   pointer;
   logic          pointer_loaded;
   logic          drain;
-  logic [15:0]   reload_sn;
+  logic          load_pending;
+  logic          resync_load;
   logic [15:0]   load_sn;
   logic          query_retry;
   logic [31:0]   wait_count;
@@ -172,6 +180,9 @@ module tfe_tunnel_slots (
   logic          q_parity_target;
   logic [3:0]    q_covered;
   logic          q_parity_newer;
+  logic          q_tail_seen;
+  logic          q_tail_bad;
+  logic          q_tail_closed;
 
   // Pointer
   data_state_t   p_data_state;
@@ -310,6 +321,9 @@ module tfe_tunnel_slots (
       q_parity_target    <= parity_base[query_sn[1:0]][15:4] == query_sn[15:4]
                          && parity_row[query_sn[1:0]] == query_sn[3:2];
       q_parity_newer     <= behind(query_sn, parity_base[query_sn[1:0]]);
+      q_tail_seen        <= query_tail_seen;
+      q_tail_bad         <= query_tail_bad;
+      q_tail_closed      <= query_tail_closed;
 
       p_parity_state  <= parity_state[pointer[1:0]];
       p_parity_target <= parity_base[pointer[1:0]][15:4] == pointer[15:4]
@@ -350,7 +364,8 @@ module tfe_tunnel_slots (
   // ---------------------------------------------------------------------------
 
   typedef enum logic [2:0] {
-    QUERY_WRITE, QUERY_HOLD, QUERY_OLD, QUERY_DUPLICATE, QUERY_PARITY_DROP, QUERY_RESYNC, QUERY_LOAD
+    QUERY_WRITE, QUERY_HOLD, QUERY_OLD, QUERY_DUPLICATE, QUERY_PARITY_DROP, QUERY_RESYNC, QUERY_LOAD,
+    QUERY_MALFORMED
   } query_result_t;
 
   query_result_t query_result;
@@ -359,11 +374,19 @@ module tfe_tunnel_slots (
     query_result = QUERY_HOLD;
     if (!query_parity) begin
       if (!pointer_loaded) begin
-        query_result = QUERY_LOAD;
+        query_result = query_result_t'(load_pending ? QUERY_HOLD : QUERY_LOAD);
       end else if (q_distance[15]) begin
         query_result = QUERY_OLD;
       end else if (q_distance >= 16'd32) begin
-        query_result = query_result_t'(drain ? QUERY_HOLD : QUERY_RESYNC);
+        // The drain starts only for a packet that is well formed or whose
+        // end the input buffer cannot hold
+        if (drain) begin
+          query_result = QUERY_HOLD;
+        end else if (q_tail_seen && q_tail_bad) begin
+          query_result = QUERY_MALFORMED;
+        end else if (q_tail_seen || q_tail_closed) begin
+          query_result = QUERY_RESYNC;
+        end
       end else if (q_data_state == DATA_VALID && q_data_same) begin
         query_result = QUERY_DUPLICATE;
       end else if ((q_parity_state == PARITY_REBUILT || q_parity_state == PARITY_RECOVERING)
@@ -375,7 +398,9 @@ module tfe_tunnel_slots (
         query_result = QUERY_WRITE;
       end
     end else begin
-      if (!pointer_loaded || q_closed) begin
+      if (load_pending) begin
+        query_result = QUERY_HOLD;
+      end else if (!pointer_loaded || q_closed) begin
         query_result = QUERY_PARITY_DROP;
       end else if (q_distance >= 16'd32 && !q_distance[15]) begin
         query_result = QUERY_PARITY_DROP;
@@ -395,8 +420,17 @@ module tfe_tunnel_slots (
 
   assign query_apply   = b_valid & (b_op == OP_QUERY) & query_valid;
   assign verdict_valid = query_apply & (query_result != QUERY_HOLD) & (query_result != QUERY_RESYNC);
-  assign verdict_write = query_result == QUERY_WRITE || query_result == QUERY_LOAD;
   assign verdict_slot  = query_parity ? {2'b00, query_sn[1:0]} : query_sn[3:0];
+
+  always_comb begin
+    case (query_result)
+      QUERY_OLD:         verdict_kind = VERDICT_OLD;
+      QUERY_DUPLICATE:   verdict_kind = VERDICT_DUPLICATE;
+      QUERY_PARITY_DROP: verdict_kind = VERDICT_PARITY;
+      QUERY_MALFORMED:   verdict_kind = VERDICT_MALFORMED;
+      default:           verdict_kind = VERDICT_WRITE;
+    endcase
+  end
 
   // ---------------------------------------------------------------------------
   // Pointer decision
@@ -460,7 +494,6 @@ module tfe_tunnel_slots (
   assign pointer_step  = pointer_apply
                        & (point_result == POINT_DATA || point_result == POINT_REBUILT
                           || point_result == POINT_SKIP);
-
   // ---------------------------------------------------------------------------
   // Column check decision
   // ---------------------------------------------------------------------------
@@ -516,6 +549,14 @@ module tfe_tunnel_slots (
   assign recovery_done_ready = b_valid & (b_op == OP_RECOVERED);
 
   // ---------------------------------------------------------------------------
+  // Pointer load, at the good tun_tlast of the packet that claimed it
+  // ---------------------------------------------------------------------------
+
+  logic pointer_load;
+
+  assign pointer_load = commit_ready & ~commit_parity & load_pending & commit_good;
+
+  // ---------------------------------------------------------------------------
   // Column wait timer
   // ---------------------------------------------------------------------------
 
@@ -526,7 +567,7 @@ module tfe_tunnel_slots (
       wait_expired <= 1'b0;
     end else begin
       wait_limit <= column_wait;
-      if (pointer_step || pointer_reload) begin
+      if (pointer_step || pointer_reload || pointer_load) begin
         wait_count   <= '0;
         wait_expired <= 1'b0;
       end else begin
@@ -703,7 +744,8 @@ module tfe_tunnel_slots (
       pointer              <= '0;
       pointer_loaded       <= 1'b0;
       drain                <= 1'b0;
-      reload_sn            <= '0;
+      load_pending         <= 1'b0;
+      resync_load          <= 1'b0;
       load_sn              <= '0;
       query_retry          <= 1'b0;
       check_column         <= '0;
@@ -712,19 +754,15 @@ module tfe_tunnel_slots (
       action_count         <= '0;
       emit_valid           <= 1'b0;
       recovery_start       <= 1'b0;
-      event_old            <= 1'b0;
-      event_duplicate      <= 1'b0;
       event_lost           <= 1'b0;
       event_rebuilt        <= 1'b0;
       event_parity_dropped <= 1'b0;
       event_resync         <= 1'b0;
     end else begin
-      event_old            <= 1'b0;
-      event_duplicate      <= 1'b0;
       event_lost           <= 1'b0;
       event_rebuilt        <= recovery_done_ready;
       event_parity_dropped <= parity_commit & commit_good & m_closed;
-      event_resync         <= 1'b0;
+      event_resync         <= pointer_load & resync_load;
       recovery_start       <= check_start;
 
       if (emit_valid && emit_ready) begin
@@ -734,22 +772,23 @@ module tfe_tunnel_slots (
       // Query
       if (query_apply) begin
         query_retry <= query_result == QUERY_HOLD || query_result == QUERY_RESYNC;
-        case (query_result)
-          QUERY_LOAD: begin
-            pointer        <= query_sn;
-            load_sn        <= query_sn;
-            pointer_loaded <= 1'b1;
-          end
-          QUERY_OLD:         event_old            <= 1'b1;
-          QUERY_DUPLICATE:   event_duplicate      <= 1'b1;
-          QUERY_PARITY_DROP: event_parity_dropped <= 1'b1;
-          QUERY_RESYNC: begin
-            drain        <= 1'b1;
-            reload_sn    <= query_sn;
-            event_resync <= 1'b1;
-          end
-          default: ;
-        endcase
+        if (query_result == QUERY_LOAD) begin
+          load_sn      <= query_sn;
+          load_pending <= 1'b1;
+        end
+        if (query_result == QUERY_RESYNC) begin
+          drain <= 1'b1;
+        end
+      end
+
+      // Load, or after a malformed loading packet stay unloaded
+      if (data_commit && load_pending) begin
+        load_pending <= 1'b0;
+        resync_load  <= 1'b0;
+      end
+      if (pointer_load) begin
+        pointer        <= load_sn;
+        pointer_loaded <= 1'b1;
       end
 
       if (emit_done_ready) begin
@@ -759,11 +798,12 @@ module tfe_tunnel_slots (
       // Pointer
       if (pointer_apply) begin
         case (point_result)
-          // The reload passes a loss marker, so reassembly hunts for the
-          // next inner header instead of joining two unrelated streams.
+          // The drain ends with a loss marker, so reassembly hunts for the
+          // next inner header instead of joining two unrelated streams. The
+          // held packet then loads the pointer as after a reset.
           POINT_RELOAD: begin
-            pointer                          <= reload_sn;
-            load_sn                          <= reload_sn;
+            pointer_loaded                   <= 1'b0;
+            resync_load                      <= 1'b1;
             drain                            <= 1'b0;
             emit_valid                       <= 1'b1;
             emit_kind                        <= EMIT_LOST;
