@@ -277,7 +277,9 @@ marker and ``ptr`` is unloaded. The next well-formed data packet loads
 
 A parity packet is written to its column's parity slot together with its
 SNBase. It is held in the same way while that parity slot is owned by an older
-column, and while its SNBase is 16 to 31 ahead of ``ptr``. Parity is dropped
+column or is still being written, while a data packet of its column is still
+being written, and while its SNBase is 16 to 31 ahead of ``ptr``. Its verdict
+therefore sees the ``tun_tlast`` of every packet ahead of it. Parity is dropped
 and counted as parity dropped when:
 
 * its column is already closed (its last covered SN, SNBase + 12, is behind

@@ -179,6 +179,7 @@ module tfe_tunnel_slots (
   logic          q_parity_same_base;
   logic          q_parity_target;
   logic [3:0]    q_covered;
+  logic [3:0]    q_filling;
   logic          q_parity_newer;
   logic          q_tail_seen;
   logic          q_tail_bad;
@@ -301,6 +302,7 @@ module tfe_tunnel_slots (
   assign q_data_state  = a_state;
   assign q_data_same   = a_same;
   assign q_covered     = a_covered;
+  assign q_filling     = a_filling;
   assign p_data_state  = a_state;
   assign p_data_same   = a_same;
   assign p_covered     = a_covered;
@@ -404,6 +406,9 @@ module tfe_tunnel_slots (
         query_result = QUERY_PARITY_DROP;
       end else if (q_distance >= 16'd32 && !q_distance[15]) begin
         query_result = QUERY_PARITY_DROP;
+      end else if (|q_filling || q_parity_state == PARITY_FILLING) begin
+        // A commit still due from an earlier packet decides the outcome
+        query_result = QUERY_HOLD;
       end else if (&q_covered) begin
         query_result = QUERY_PARITY_DROP;
       end else if (q_parity_state != PARITY_FREE && (q_parity_same_base || q_parity_newer)) begin
