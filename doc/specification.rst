@@ -379,7 +379,10 @@ of these holds:
   was rebuilt and has been emitted), so the column can no longer be rebuilt.
 * ``TUNNEL_WAIT`` core cycles have passed since the pointer last moved. The
   wait applies also when parity is present but later SNs of the column have
-  not arrived, so that a second loss cannot stop the stream.
+  not arrived, so that a second loss cannot stop the stream. Cycles in which
+  reassembly holds the pointer are not counted, that is while its last
+  descriptor has not been taken or three of its descriptors are still being
+  read out. ``bb_tready`` back-pressure therefore never runs the wait out.
 * A resynchronisation is draining the slots.
 
 The pointer never skips an SN that the ingress is holding or writing, or whose
@@ -430,8 +433,8 @@ Recovery guarantee
 ------------------
 
 A lost packet is rebuilt whenever its column's parity and the other three
-packets of the column arrive while the column is open and within
-``TUNNEL_WAIT`` of the lost SN becoming the pointer's target. Column parity that
+packets of the column arrive while the column is open and within the column
+wait of the lost SN becoming the pointer's target. Column parity that
 is sent straight after the last row of its matrix meets this condition, since
 the next matrix's packets that reuse the column's slots are held (not dropped)
 until the column closes. Parity that arrives later costs at most

@@ -565,6 +565,13 @@ module tfe_tunnel_slots (
   // Column wait timer
   // ---------------------------------------------------------------------------
 
+  // The wait stands still while reassembly holds the pointer's descriptors
+  // (bb_tready back-pressure), because the parity it waits for may be held
+  // behind that same output.
+  logic output_held;
+
+  assign output_held = emit_valid | (action_count >= 3'd3);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_limit   <= '0;
@@ -575,7 +582,7 @@ module tfe_tunnel_slots (
       if (pointer_step || pointer_reload || pointer_load) begin
         wait_count   <= '0;
         wait_expired <= 1'b0;
-      end else begin
+      end else if (!output_held) begin
         if (wait_count != 32'hFFFF_FFFF) begin
           wait_count <= wait_count + 32'd1;
         end
