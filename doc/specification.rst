@@ -341,11 +341,12 @@ time. The fixed 67 cycles are made up of the stages listed below.
    * - Stage
      - Cycles
    * - Last word to commit: port register, 8-word input buffer, header stage,
-       two delay stages, write stage, commit register and one operation slot
+       two delay stages, write stage, commit register and the next decision
+       cycle
      - 16
    * - Commit to job start: at most four column checks, one in every third
-       operation slot of two cycles at the latest, the commit's own slot and
-       the start register
+       operation slot of two cycles at the latest, the commit's decision cycle
+       and the start register
      - 26
    * - Last parity read to the slot table: write-back after five cycles, done
        register and one operation slot
@@ -359,8 +360,8 @@ time. The fixed 67 cycles are made up of the stages listed below.
      - 10
 
 Each ``tun_`` word taken in the interval adds one cycle, because the ingress
-write goes first at every memory, and each packet that ends in it adds six
-cycles for its query and commit slots. A column that waits behind the job of
+write goes first at every memory, and each packet that ends in it adds two
+cycles for its query slot. A column that waits behind the job of
 another column is not bound by this figure.
 
 Within the bound, the recovery time depends on the cycles on which the
@@ -402,11 +403,14 @@ Throughput
 ----------
 
 Without loss the ingress takes one word every cycle for packets of 4 words or
-more. Back-pressure remains in these cases, which follow from the slot rules
-and the bank bandwidth:
+more. The slot table decides one operation in every second cycle, and each
+packet needs two of them, its query and the pointer step that emits it. The
+commit at ``tun_tlast`` and the release of an emitted slot are applied in the
+decision cycle beside the operation, and the column check is made only while
+a parity slot is full. Back-pressure remains in these cases, which follow from
+the slot rules and the bank bandwidth:
 
-* Packets shorter than about 4 words stall briefly, since the slot query of a
-  packet takes 3 to 4 cycles.
+* Packets shorter than 4 words are taken at one packet every 4 cycles.
 * A short packet SN + 16 that arrives before the long packet that closes its
   slot's column has been read out waits for that column.
 * A loss in rows 0 to 2 of a column stops the pointer at the lost SN until the

@@ -58,7 +58,7 @@ module tfe_tunnel_slots (
     PARITY_FREE, PARITY_FILLING, PARITY_FULL, PARITY_RECOVERING, PARITY_REBUILT
   } parity_state_t;
   typedef enum logic [2:0] {
-    OP_QUERY, OP_COMMIT, OP_DONE, OP_RECOVERED, OP_POINTER, OP_CHECK
+    OP_NONE, OP_QUERY, OP_RECOVERED, OP_POINTER, OP_CHECK
   } op_t;
 
   localparam logic [1:0] EMIT_DATA    = 2'd0;
@@ -112,6 +112,10 @@ module tfe_tunnel_slots (
   // Operation select, every other cycle
   // ---------------------------------------------------------------------------
 
+  // Commits and finished descriptors are applied in every decision cycle
+  // beside the selected operation. A commit only writes a filling slot and a
+  // finished descriptor only an emitted one, which no operation writes.
+
   logic        b_valid;
   op_t         b_op;
   op_t         select_op;
@@ -119,9 +123,19 @@ module tfe_tunnel_slots (
   logic        pointer_eligible;
   logic        check_eligible;
   logic        retry_eligible;
+  logic        parity_full;
+
+  always_comb begin
+    parity_full = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      if (parity_state[c] == PARITY_FULL) begin
+        parity_full = 1'b1;
+      end
+    end
+  end
 
   assign pointer_eligible = pointer_loaded & ~emit_valid & (action_count < 3'd3);
-  assign check_eligible   = ~recovery_busy & ~recovery_start;
+  assign check_eligible   = ~recovery_busy & ~recovery_start & parity_full;
   assign retry_eligible   = query_valid & query_retry;
 
   always_comb begin
@@ -129,10 +143,6 @@ module tfe_tunnel_slots (
     select_op    = OP_QUERY;
     if (query_valid && !query_retry) begin
       select_op = OP_QUERY;
-    end else if (commit_valid) begin
-      select_op = OP_COMMIT;
-    end else if (emit_done) begin
-      select_op = OP_DONE;
     end else if (recovery_done) begin
       select_op = OP_RECOVERED;
     end else if (rotate == 2'd0 && pointer_eligible) begin
@@ -149,18 +159,19 @@ module tfe_tunnel_slots (
       select_op = OP_QUERY;
     end else begin
       select_valid = 1'b0;
+      select_op    = OP_NONE;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       b_valid <= 1'b0;
-      b_op    <= OP_QUERY;
+      b_op    <= OP_NONE;
       rotate  <= '0;
     end else if (b_valid) begin
       b_valid <= 1'b0;
     end else begin
-      b_valid <= select_valid;
+      b_valid <= select_valid | commit_valid | emit_done;
       b_op    <= select_op;
       rotate  <= (rotate == 2'd2) ? 2'd0 : rotate + 2'd1;
     end
@@ -172,6 +183,7 @@ module tfe_tunnel_slots (
 
   // Query
   logic [15:0]   q_distance;
+  logic [15:0]   q_load_distance;
   logic          q_closed;
   data_state_t   q_data_state;
   logic          q_data_same;
@@ -214,7 +226,9 @@ module tfe_tunnel_slots (
   logic [7:0]    c_parity_words;
 
   // Commit
+  logic          m_valid;
   logic          m_closed;
+  logic          m_last;
 
   // SN behind a reference, in modulo 65,536 arithmetic
   function automatic logic behind(input logic [15:0] sn, input logic [15:0] reference);
@@ -316,6 +330,7 @@ module tfe_tunnel_slots (
   always_ff @(posedge clk) begin
     if (!b_valid) begin
       q_distance         <= query_sn - pointer;
+      q_load_distance    <= query_sn - load_sn;
       q_closed           <= behind({query_sn[15:4], 2'b11, query_sn[1:0]}, pointer);
       q_parity_state     <= parity_state[query_sn[1:0]];
       q_parity_same_base <= parity_base[query_sn[1:0]][15:4] == query_sn[15:4]
@@ -357,7 +372,9 @@ module tfe_tunnel_slots (
         c_held[r]    <= held && query_sn == {parity_base[check_column][15:4], 2'(r), check_column};
       end
 
+      m_valid  <= commit_valid;
       m_closed <= behind({parity_base[commit_slot[1:0]][15:4], 2'b11, commit_slot[1:0]}, pointer);
+      m_last   <= pointer == {parity_base[commit_slot[1:0]][15:4], 2'b11, commit_slot[1:0]};
     end
   end
 
@@ -371,15 +388,21 @@ module tfe_tunnel_slots (
   } query_result_t;
 
   query_result_t query_result;
+  logic          pointer_load;
+  logic [15:0]   distance;
+
+  // A data packet held behind the loading packet is decided in the cycle of
+  // that packet's good commit, against the SN the pointer is loaded from
+  assign distance = pointer_loaded ? q_distance : q_load_distance;
 
   always_comb begin
     query_result = QUERY_HOLD;
     if (!query_parity) begin
-      if (!pointer_loaded) begin
+      if (!pointer_loaded && !pointer_load) begin
         query_result = query_result_t'(load_pending ? QUERY_HOLD : QUERY_LOAD);
-      end else if (q_distance[15]) begin
+      end else if (distance[15]) begin
         query_result = QUERY_OLD;
-      end else if (q_distance >= 16'd32) begin
+      end else if (distance >= 16'd32) begin
         // The drain starts only for a packet that is well formed or whose
         // end the input buffer cannot hold
         if (drain) begin
@@ -394,7 +417,7 @@ module tfe_tunnel_slots (
       end else if ((q_parity_state == PARITY_REBUILT || q_parity_state == PARITY_RECOVERING)
                    && q_parity_target) begin
         query_result = QUERY_DUPLICATE;
-      end else if (q_distance >= 16'd16 || q_data_state != DATA_FREE) begin
+      end else if (distance >= 16'd16 || q_data_state != DATA_FREE) begin
         query_result = QUERY_HOLD;
       end else begin
         query_result = QUERY_WRITE;
@@ -549,15 +572,13 @@ module tfe_tunnel_slots (
   // Handshakes
   // ---------------------------------------------------------------------------
 
-  assign commit_ready        = b_valid & (b_op == OP_COMMIT);
-  assign emit_done_ready     = b_valid & (b_op == OP_DONE);
+  assign commit_ready        = b_valid & m_valid;
+  assign emit_done_ready     = b_valid & emit_done;
   assign recovery_done_ready = b_valid & (b_op == OP_RECOVERED);
 
   // ---------------------------------------------------------------------------
   // Pointer load, at the good tun_tlast of the packet that claimed it
   // ---------------------------------------------------------------------------
-
-  logic pointer_load;
 
   assign pointer_load = commit_ready & ~commit_parity & load_pending & commit_good;
 
@@ -599,16 +620,21 @@ module tfe_tunnel_slots (
 
   assign done_slot = action_sn[action_read_ptr][3:0];
 
-  // Table writes. Operations are serialised, so each table takes at most
-  // one write a cycle.
+  // Table writes. A data slot takes at most one write a cycle. The parity
+  // writes of one cycle go to different slots, except that a column close
+  // and a finished rebuilt readout may both free the same slot.
   logic          data_set;
   logic          data_commit;
   logic [15:0]   data_free;
-  logic          parity_write;
-  logic [1:0]    parity_index;
-  parity_state_t parity_next;
   logic          parity_set;
   logic          parity_commit;
+  logic          parity_closed;
+  logic          parity_close;
+  logic          parity_release;
+  parity_state_t parity_next [4];
+
+  // A pointer step in the commit's own cycle can close the column
+  assign parity_closed = m_closed | (pointer_step & m_last);
 
   always_comb begin
     data_set    = query_apply & ~query_parity
@@ -626,35 +652,32 @@ module tfe_tunnel_slots (
       data_free[done_slot] = 1'b1;
     end
 
-    parity_set    = query_apply & query_parity & (query_result == QUERY_WRITE);
-    parity_commit = commit_ready & commit_parity;
-    parity_write  = 1'b0;
-    parity_index  = query_sn[1:0];
-    parity_next   = PARITY_FILLING;
-    if (parity_set) begin
-      parity_write = 1'b1;
-    end else if (parity_commit) begin
-      parity_write = 1'b1;
-      parity_index = commit_slot[1:0];
-      parity_next  = parity_state_t'((commit_good && !m_closed) ? PARITY_FULL : PARITY_FREE);
-    end else if (emit_done_ready && action_release[action_read_ptr]) begin
-      parity_write = 1'b1;
-      parity_index = done_slot[1:0];
-      parity_next  = PARITY_FREE;
-    end else if (recovery_done_ready) begin
-      parity_write = 1'b1;
-      parity_index = recovery_parity_slot;
-      parity_next  = PARITY_REBUILT;
-    end else if (pointer_step && pointer[3:2] == 2'b11 && p_parity_matrix
-                 && (p_parity_state == PARITY_FULL || p_parity_state == PARITY_REBUILT)
-                 && point_result != POINT_REBUILT) begin
-      parity_write = 1'b1;
-      parity_index = pointer[1:0];
-      parity_next  = PARITY_FREE;
-    end else if (check_start) begin
-      parity_write = 1'b1;
-      parity_index = check_column;
-      parity_next  = PARITY_RECOVERING;
+    parity_set     = query_apply & query_parity & (query_result == QUERY_WRITE);
+    parity_commit  = commit_ready & commit_parity;
+    parity_release = emit_done_ready & action_release[action_read_ptr];
+    parity_close   = pointer_step && pointer[3:2] == 2'b11 && p_parity_matrix
+                  && (p_parity_state == PARITY_FULL || p_parity_state == PARITY_REBUILT)
+                  && point_result != POINT_REBUILT;
+    for (int c = 0; c < 4; c++) begin
+      parity_next[c] = parity_state[c];
+      if (check_start && check_column == 2'(c)) begin
+        parity_next[c] = PARITY_RECOVERING;
+      end
+      if (parity_close && pointer[1:0] == 2'(c)) begin
+        parity_next[c] = PARITY_FREE;
+      end
+      if (recovery_done_ready && recovery_parity_slot == 2'(c)) begin
+        parity_next[c] = PARITY_REBUILT;
+      end
+      if (parity_release && done_slot[1:0] == 2'(c)) begin
+        parity_next[c] = PARITY_FREE;
+      end
+      if (parity_commit && commit_slot[1:0] == 2'(c)) begin
+        parity_next[c] = parity_state_t'((commit_good && !parity_closed) ? PARITY_FULL : PARITY_FREE);
+      end
+      if (parity_set && query_sn[1:0] == 2'(c)) begin
+        parity_next[c] = PARITY_FILLING;
+      end
     end
   end
 
@@ -715,21 +738,19 @@ module tfe_tunnel_slots (
         end
       end
       for (int c = 0; c < 4; c++) begin
-        if (parity_write && parity_index == 2'(c)) begin
-          parity_state[c] <= parity_next;
-          if (parity_set) begin
-            parity_base[c]      <= query_sn;
-            parity_length[c]    <= query_offset;
-            parity_timestamp[c] <= query_timestamp;
-          end
-          if (parity_commit) begin
-            parity_words[c] <= commit_words;
-          end
-          if (check_start) begin
-            parity_row[c]       <= missing_row;
-            parity_length[c]    <= {5'b0, rebuilt_words, 3'b0};
-            parity_timestamp[c] <= rebuilt_offset;
-          end
+        parity_state[c] <= parity_next[c];
+        if (parity_set && query_sn[1:0] == 2'(c)) begin
+          parity_base[c]      <= query_sn;
+          parity_length[c]    <= query_offset;
+          parity_timestamp[c] <= query_timestamp;
+        end
+        if (parity_commit && commit_slot[1:0] == 2'(c)) begin
+          parity_words[c] <= commit_words;
+        end
+        if (check_start && check_column == 2'(c)) begin
+          parity_row[c]       <= missing_row;
+          parity_length[c]    <= {5'b0, rebuilt_words, 3'b0};
+          parity_timestamp[c] <= rebuilt_offset;
         end
       end
     end
@@ -773,7 +794,7 @@ module tfe_tunnel_slots (
     end else begin
       event_lost           <= 1'b0;
       event_rebuilt        <= recovery_done_ready;
-      event_parity_dropped <= parity_commit & commit_good & m_closed;
+      event_parity_dropped <= parity_commit & commit_good & parity_closed;
       event_resync         <= pointer_load & resync_load;
       recovery_start       <= check_start;
 
