@@ -255,12 +255,14 @@ same cycle missed setup by 0.295 ns, because one register fanned out to all
    * - 32 <= d < 32,768
      - resynchronisation. The packet is held. If its ``tun_tlast`` word is
        in the input buffer and the packet is malformed, it is dropped whole.
-       Otherwise, once that word is in the buffer or the buffer is full,
-       ``ptr`` steps through every owned slot, emitting valid or rebuilt
-       packets and counting the rest lost without waiting (at most 32
-       steps). The drain also waits for a recovery or a readout in progress.
-       Then ``ptr`` is unloaded, and the packet is written and loads ``ptr``
-       as the first data packet after a core reset does.
+       Otherwise, once that word is in the buffer or the full buffer holds
+       ``tun_tready`` low, ``ptr`` steps through every owned slot, emitting
+       valid or rebuilt packets and counting the rest lost without waiting
+       (at most 32 steps). The drain also waits for a recovery or a readout
+       in progress. The packet stays held until the drain ends, even when
+       ``ptr`` comes within 32 of its SN. Then ``ptr`` is unloaded, and the
+       packet is written and loads ``ptr`` as the first data packet after a
+       core reset does.
    * - d >= 32,768 (behind the pointer)
      - dropped whole, counted as old
    * - d < 32 and SN already valid, or rebuilt or being rebuilt by recovery

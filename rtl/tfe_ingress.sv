@@ -288,54 +288,6 @@ module tfe_ingress (
     end
   end
 
-  // End of the queried packet, from the words that have passed the header
-  // stage, the word in it and the input buffer. A resynchronising packet is
-  // judged by it before the slots are drained for it.
-  logic tail_open;
-  logic tail_passed;
-  logic tail_passed_bad;
-  logic buffer_seen;
-  logic buffer_bad;
-
-  always_comb begin
-    buffer_seen = 1'b0;
-    buffer_bad  = 1'b0;
-    for (int k = DEPTH - 1; k >= 0; k--) begin
-      if (4'(k) < fifo_count && fifo_last[fifo_read_ptr + 3'(k)]) begin
-        buffer_seen = 1'b1;
-        buffer_bad  = fifo_keep[fifo_read_ptr + 3'(k)] != 8'h0F;
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tail_open         <= 1'b0;
-      tail_passed       <= 1'b0;
-      tail_passed_bad   <= 1'b0;
-      query_tail_seen   <= 1'b0;
-      query_tail_bad    <= 1'b0;
-      query_tail_closed <= 1'b0;
-    end else begin
-      if (issue_query && !h_stall && !w_stall) begin
-        tail_open       <= 1'b1;
-        tail_passed     <= 1'b0;
-        query_tail_seen <= buffer_seen;
-        query_tail_bad  <= buffer_bad;
-      end else begin
-        if (tail_open && h_valid && h_last && !h_stall && !w_stall) begin
-          tail_open       <= 1'b0;
-          tail_passed     <= 1'b1;
-          tail_passed_bad <= h_keep != 8'h0F;
-        end
-        query_tail_seen <= tail_passed | (tail_open & ((h_valid & h_last) | buffer_seen));
-        query_tail_bad  <= tail_passed ? tail_passed_bad
-                         : (h_valid && h_last) ? h_keep != 8'h0F : buffer_bad;
-      end
-      query_tail_closed <= ~tun_tready & ~in_ready;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (issue_query && !h_stall && !w_stall) begin
       query_parity    <= ~first_word;
@@ -513,6 +465,60 @@ module tfe_ingress (
       commit_slot   <= head_slot;
       commit_good   <= length_good;
       commit_words  <= payload_words;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tail of the queried packet
+  // ---------------------------------------------------------------------------
+
+  // End of the queried packet, from the words that have passed the header
+  // stage, the word in it and the input buffer. A resynchronising packet is
+  // judged by it before the slots are drained for it. The buffer counts as
+  // closed once the packet's own payload waits at the write stage and the
+  // port is stopped, since no word can move in or out of it then.
+  logic tail_open;
+  logic tail_passed;
+  logic tail_passed_bad;
+  logic buffer_seen;
+  logic buffer_bad;
+
+  always_comb begin
+    buffer_seen = 1'b0;
+    buffer_bad  = 1'b0;
+    for (int k = DEPTH - 1; k >= 0; k--) begin
+      if (4'(k) < fifo_count && fifo_last[fifo_read_ptr + 3'(k)]) begin
+        buffer_seen = 1'b1;
+        buffer_bad  = fifo_keep[fifo_read_ptr + 3'(k)] != 8'h0F;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_open         <= 1'b0;
+      tail_passed       <= 1'b0;
+      tail_passed_bad   <= 1'b0;
+      query_tail_seen   <= 1'b0;
+      query_tail_bad    <= 1'b0;
+      query_tail_closed <= 1'b0;
+    end else begin
+      if (issue_query && !h_stall && !w_stall) begin
+        tail_open       <= 1'b1;
+        tail_passed     <= 1'b0;
+        query_tail_seen <= buffer_seen;
+        query_tail_bad  <= buffer_bad;
+      end else begin
+        if (tail_open && h_valid && h_last && !h_stall && !w_stall) begin
+          tail_open       <= 1'b0;
+          tail_passed     <= 1'b1;
+          tail_passed_bad <= h_keep != 8'h0F;
+        end
+        query_tail_seen <= tail_passed | (tail_open & ((h_valid & h_last) | buffer_seen));
+        query_tail_bad  <= tail_passed ? tail_passed_bad
+                         : (h_valid && h_last) ? h_keep != 8'h0F : buffer_bad;
+      end
+      query_tail_closed <= ~tun_tready & ~in_ready & needs_verdict & (queue_count == 3'd0);
     end
   end
 

@@ -400,14 +400,16 @@ module tfe_tunnel_slots (
     if (!query_parity) begin
       if (!pointer_loaded && !pointer_load) begin
         query_result = query_result_t'(load_pending ? QUERY_HOLD : QUERY_LOAD);
+      end else if (drain) begin
+        // The packet that started the drain waits for its end, even when
+        // the drain has brought the pointer within 32 of it
+        query_result = QUERY_HOLD;
       end else if (distance[15]) begin
         query_result = QUERY_OLD;
       end else if (distance >= 16'd32) begin
         // The drain starts only for a packet that is well formed or whose
         // end the input buffer cannot hold
-        if (drain) begin
-          query_result = QUERY_HOLD;
-        end else if (q_tail_seen && q_tail_bad) begin
+        if (q_tail_seen && q_tail_bad) begin
           query_result = QUERY_MALFORMED;
         end else if (q_tail_seen || q_tail_closed) begin
           query_result = QUERY_RESYNC;
