@@ -428,8 +428,8 @@ module tfe_ingress (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write           <= 1'b0;
-      commit_valid    <= 1'b0;
+      write                <= 1'b0;
+      commit_valid         <= 1'b0;
       event_old            <= 1'b0;
       event_duplicate      <= 1'b0;
       event_parity_dropped <= 1'b0;
@@ -443,6 +443,7 @@ module tfe_ingress (
       event_duplicate      <= queue_pop & length_good & (head_kind == VERDICT_DUPLICATE);
       event_parity_dropped <= queue_pop & length_good & (head_kind == VERDICT_PARITY);
       event_malformed      <= queue_pop & ((head_kind == VERDICT_MALFORMED) | ~length_good);
+
       if (commit_ready) begin
         commit_valid <= 1'b0;
       end else if (queue_pop && head_write) begin

@@ -61,11 +61,11 @@ module tfe_tunnel (
   logic [15:0] query_sn;
   logic [15:0] query_offset;
   logic [15:0] query_timestamp;
-  logic        verdict_valid;
-  logic [2:0]  verdict_kind;
   logic        query_tail_seen;
   logic        query_tail_bad;
   logic        query_tail_closed;
+  logic        verdict_valid;
+  logic [2:0]  verdict_kind;
   logic [3:0]  verdict_slot;
   logic        commit_valid;
   logic        commit_parity;

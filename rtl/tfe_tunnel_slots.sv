@@ -112,10 +112,6 @@ module tfe_tunnel_slots (
   // Operation select, every other cycle
   // ---------------------------------------------------------------------------
 
-  // Commits and finished descriptors are applied in every decision cycle
-  // beside the selected operation. A commit only writes a filling slot and a
-  // finished descriptor only an emitted one, which no operation writes.
-
   logic        b_valid;
   op_t         b_op;
   op_t         select_op;
@@ -163,6 +159,9 @@ module tfe_tunnel_slots (
     end
   end
 
+  // Commits and finished descriptors are applied in every decision cycle
+  // beside the selected operation. A commit only writes a filling slot and a
+  // finished descriptor only an emitted one, which no operation writes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       b_valid <= 1'b0;
