@@ -256,21 +256,36 @@ same cycle missed setup by 0.295 ns, because one register fanned out to all
    * - 16 <= d < 32
      - held until d < 16 and the slot is released, then written
    * - 32 <= d < 32,768
-     - resynchronisation. The packet is held while ``ptr`` steps on without
-       waiting through the last row of every column that holds a received
-       packet or parity (at most 32 steps). It emits valid or rebuilt packets
-       and counts every other SN that it passes as lost, so a jump can count
-       SNs that were never sent. The drain also waits for a recovery or a
-       readout in progress. Then ``ptr`` is loaded with SN and the packet is
-       written.
+     - resynchronisation. The packet is held. If its ``tun_tlast`` word is
+       in the input buffer and the packet is malformed, it is dropped whole.
+       Otherwise, once that word is in the buffer or the full buffer holds
+       ``tun_tready`` low, ``ptr`` steps on without waiting through the last
+       row of every column that holds a received packet or parity (at most
+       32 steps). It emits valid or rebuilt packets and counts every other SN
+       that it passes as lost, so a jump can count SNs that were never sent.
+       The drain also waits for a recovery or a readout in progress. The
+       packet stays held until the drain ends, even when ``ptr`` comes within
+       32 of its SN. Then ``ptr`` is unloaded, and the packet is written and
+       loads ``ptr`` as the first data packet after a core reset does.
    * - d >= 32,768 (behind the pointer)
      - dropped whole, counted as old
    * - d < 32 and SN already valid, or rebuilt or being rebuilt by recovery
      - dropped whole, counted as duplicate
 
+A verdict that drops a packet is counted at the packet's ``tun_tlast``, once
+the packet is known to be well formed, and a malformed packet is counted as
+malformed only, whatever its SN. A resynchronisation is counted when its
+packet loads ``ptr``. A drain that has begun for a packet that then proves
+malformed still ends as above, so every slot is free, every SN of the owned
+columns has been emitted or counted lost, reassembly has received a loss
+marker and ``ptr`` is unloaded. The next well-formed data packet loads
+``ptr``, and no resynchronisation is counted.
+
 A parity packet is written to its column's parity slot together with its
 SNBase. It is held in the same way while that parity slot is owned by an older
-column, and while its SNBase is 16 to 31 ahead of ``ptr``. Parity is dropped
+column or is still being written, while a data packet of its column is still
+being written, and while its SNBase is 16 to 31 ahead of ``ptr``. Its verdict
+therefore sees the ``tun_tlast`` of every packet ahead of it. Parity is dropped
 and counted as parity dropped when:
 
 * its column is already closed (its last covered SN, SNBase + 12, is behind
@@ -279,17 +294,18 @@ and counted as parity dropped when:
   column,
 * its SNBase is 32 or more ahead of ``ptr``, since parity never causes a
   resynchronisation,
-* it arrives after a core reset before the first data packet.
+* it arrives while ``ptr`` is unloaded and no data packet is loading it.
 
 Parity that was admitted but whose column closes before its ``tun_tlast`` is
 freed at ``tun_tlast`` and counted as parity dropped.
 
 After a core reset the ingress discards every word up to and including the
 first ``tun_tlast``, because that packet may have been cut by the reset. This
-also drops one whole packet when the reset fell between packets. The ingress
-then loads ``ptr`` from the SN of the first data packet, and reassembly starts
-at the first-header offset of the first data packet whose offset is not
-0xFFFF, as after a loss.
+also drops one whole packet when the reset fell between packets. The first
+well-formed data packet then loads ``ptr`` from its SN at its ``tun_tlast``.
+Packets that follow it are held until then, and if it proves malformed, the
+next data packet loads ``ptr`` instead. Reassembly starts at the first-header
+offset of the first data packet whose offset is not 0xFFFF, as after a loss.
 
 Recovery and emission
 ---------------------
@@ -332,11 +348,12 @@ time. The fixed 67 cycles are made up of the stages listed below.
    * - Stage
      - Cycles
    * - Last word to commit: port register, 8-word input buffer, header stage,
-       two delay stages, write stage, commit register and one operation slot
+       two delay stages, write stage, commit register and the next decision
+       cycle
      - 16
    * - Commit to job start: at most four column checks, one in every third
-       operation slot of two cycles at the latest, the commit's own slot and
-       the start register
+       operation slot of two cycles at the latest, the commit's decision cycle
+       and the start register
      - 26
    * - Last parity read to the slot table: write-back after five cycles, done
        register and one operation slot
@@ -350,8 +367,8 @@ time. The fixed 67 cycles are made up of the stages listed below.
      - 10
 
 Each ``tun_`` word taken in the interval adds one cycle, because the ingress
-write goes first at every memory, and each packet that ends in it adds six
-cycles for its query and commit slots. A column that waits behind the job of
+write goes first at every memory, and each packet that ends in it adds two
+cycles for its query slot. A column that waits behind the job of
 another column is not bound by this figure.
 
 Within the bound, the recovery time depends on the cycles on which the
@@ -370,13 +387,18 @@ of these holds:
   was rebuilt and has been emitted), so the column can no longer be rebuilt.
 * ``TUNNEL_WAIT`` core cycles have passed since the pointer last moved. The
   wait applies also when parity is present but later SNs of the column have
-  not arrived, so that a second loss cannot stop the stream.
+  not arrived, so that a second loss cannot stop the stream. Cycles in which
+  reassembly holds the pointer are not counted, that is while its last
+  descriptor has not been taken or three of its descriptors are still being
+  read out. ``bb_tready`` back-pressure therefore never runs the wait out.
 * A resynchronisation is draining the slots.
 
 The pointer never skips an SN that the ingress is holding or writing, or whose
-header word arrives in that same cycle, and never while the recovery of that
-SN can start or is running. A packet that has been admitted is therefore never
-lost by the wait.
+header word is passed to the slot table in that same cycle, and never while
+the recovery of that SN can start or is running. A packet that has been
+admitted is therefore never lost by the wait. A header word that waits behind
+a held packet is not seen yet, so a drain or an expired wait can skip its SN,
+and the packet is then dropped as old.
 
 The wait also runs while the front end sends nothing. A pause in the tunnel
 longer than ``TUNNEL_WAIT`` lets the pointer skip SNs that have not been sent
@@ -389,11 +411,14 @@ Throughput
 ----------
 
 Without loss the ingress takes one word every cycle for packets of 4 words or
-more. Back-pressure remains in these cases, which follow from the slot rules
-and the bank bandwidth:
+more. The slot table decides one operation in every second cycle, and each
+packet needs two of them, its query and the pointer step that emits it. The
+commit at ``tun_tlast`` and the release of an emitted slot are applied in the
+decision cycle beside the operation, and the column check is made only while
+a parity slot is full. Back-pressure remains in these cases, which follow from
+the slot rules and the bank bandwidth:
 
-* Packets shorter than about 4 words stall briefly, since the slot query of a
-  packet takes 3 to 4 cycles.
+* Packets shorter than 4 words are taken at one packet every 4 cycles.
 * A short packet SN + 16 that arrives before the long packet that closes its
   slot's column has been read out waits for that column.
 * A loss in rows 0 to 2 of a column stops the pointer at the lost SN until the
@@ -420,8 +445,8 @@ Recovery guarantee
 ------------------
 
 A lost packet is rebuilt whenever its column's parity and the other three
-packets of the column arrive while the column is open and within
-``TUNNEL_WAIT`` of the lost SN becoming the pointer's target. Column parity that
+packets of the column arrive while the column is open and within the column
+wait of the lost SN becoming the pointer's target. Column parity that
 is sent straight after the last row of its matrix meets this condition, since
 the next matrix's packets that reuse the column's slots are held (not dropped)
 until the column closes. Parity that arrives later costs at most

@@ -15,8 +15,11 @@ module tfe_tunnel_slots (
   input  logic [15:0] query_sn,
   input  logic [15:0] query_offset,
   input  logic [15:0] query_timestamp,
+  input  logic        query_tail_seen,
+  input  logic        query_tail_bad,
+  input  logic        query_tail_closed,
   output logic        verdict_valid,
-  output logic        verdict_write,
+  output logic [2:0]  verdict_kind,
   output logic [3:0]  verdict_slot,
 
   input  logic        commit_valid,
@@ -44,8 +47,6 @@ module tfe_tunnel_slots (
   input  logic        emit_done,
   output logic        emit_done_ready,
 
-  output logic        event_old,
-  output logic        event_duplicate,
   output logic        event_lost,
   output logic        event_rebuilt,
   output logic        event_parity_dropped,
@@ -57,12 +58,18 @@ module tfe_tunnel_slots (
     PARITY_FREE, PARITY_FILLING, PARITY_FULL, PARITY_RECOVERING, PARITY_REBUILT
   } parity_state_t;
   typedef enum logic [2:0] {
-    OP_QUERY, OP_COMMIT, OP_DONE, OP_RECOVERED, OP_POINTER, OP_CHECK
+    OP_NONE, OP_QUERY, OP_RECOVERED, OP_POINTER, OP_CHECK
   } op_t;
 
   localparam logic [1:0] EMIT_DATA    = 2'd0;
   localparam logic [1:0] EMIT_REBUILT = 2'd1;
   localparam logic [1:0] EMIT_LOST    = 2'd2;
+
+  localparam logic [2:0] VERDICT_WRITE     = 3'd0;
+  localparam logic [2:0] VERDICT_OLD       = 3'd1;
+  localparam logic [2:0] VERDICT_DUPLICATE = 3'd2;
+  localparam logic [2:0] VERDICT_PARITY    = 3'd3;
+  localparam logic [2:0] VERDICT_MALFORMED = 3'd4;
 
   // ---------------------------------------------------------------------------
   // Tables and pointer
@@ -83,7 +90,8 @@ module tfe_tunnel_slots (
   logic [15:0]   pointer;
   logic          pointer_loaded;
   logic          drain;
-  logic [15:0]   reload_sn;
+  logic          load_pending;
+  logic          resync_load;
   logic [15:0]   load_sn;
   logic          query_retry;
   logic [31:0]   wait_count;
@@ -111,9 +119,19 @@ module tfe_tunnel_slots (
   logic        pointer_eligible;
   logic        check_eligible;
   logic        retry_eligible;
+  logic        parity_full;
+
+  always_comb begin
+    parity_full = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      if (parity_state[c] == PARITY_FULL) begin
+        parity_full = 1'b1;
+      end
+    end
+  end
 
   assign pointer_eligible = pointer_loaded & ~emit_valid & (action_count < 3'd3);
-  assign check_eligible   = ~recovery_busy & ~recovery_start;
+  assign check_eligible   = ~recovery_busy & ~recovery_start & parity_full;
   assign retry_eligible   = query_valid & query_retry;
 
   always_comb begin
@@ -121,10 +139,6 @@ module tfe_tunnel_slots (
     select_op    = OP_QUERY;
     if (query_valid && !query_retry) begin
       select_op = OP_QUERY;
-    end else if (commit_valid) begin
-      select_op = OP_COMMIT;
-    end else if (emit_done) begin
-      select_op = OP_DONE;
     end else if (recovery_done) begin
       select_op = OP_RECOVERED;
     end else if (rotate == 2'd0 && pointer_eligible) begin
@@ -141,18 +155,22 @@ module tfe_tunnel_slots (
       select_op = OP_QUERY;
     end else begin
       select_valid = 1'b0;
+      select_op    = OP_NONE;
     end
   end
 
+  // Commits and finished descriptors are applied in every decision cycle
+  // beside the selected operation. A commit only writes a filling slot and a
+  // finished descriptor only an emitted one, which no operation writes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       b_valid <= 1'b0;
-      b_op    <= OP_QUERY;
+      b_op    <= OP_NONE;
       rotate  <= '0;
     end else if (b_valid) begin
       b_valid <= 1'b0;
     end else begin
-      b_valid <= select_valid;
+      b_valid <= select_valid | commit_valid | emit_done;
       b_op    <= select_op;
       rotate  <= (rotate == 2'd2) ? 2'd0 : rotate + 2'd1;
     end
@@ -164,6 +182,7 @@ module tfe_tunnel_slots (
 
   // Query
   logic [15:0]   q_distance;
+  logic [15:0]   q_load_distance;
   logic          q_closed;
   data_state_t   q_data_state;
   logic          q_data_same;
@@ -171,7 +190,11 @@ module tfe_tunnel_slots (
   logic          q_parity_same_base;
   logic          q_parity_target;
   logic [3:0]    q_covered;
+  logic [3:0]    q_filling;
   logic          q_parity_newer;
+  logic          q_tail_seen;
+  logic          q_tail_bad;
+  logic          q_tail_closed;
 
   // Pointer
   data_state_t   p_data_state;
@@ -202,7 +225,9 @@ module tfe_tunnel_slots (
   logic [7:0]    c_parity_words;
 
   // Commit
+  logic          m_valid;
   logic          m_closed;
+  logic          m_last;
 
   // SN behind a reference, in modulo 65,536 arithmetic
   function automatic logic behind(input logic [15:0] sn, input logic [15:0] reference);
@@ -290,6 +315,7 @@ module tfe_tunnel_slots (
   assign q_data_state  = a_state;
   assign q_data_same   = a_same;
   assign q_covered     = a_covered;
+  assign q_filling     = a_filling;
   assign p_data_state  = a_state;
   assign p_data_same   = a_same;
   assign p_covered     = a_covered;
@@ -303,6 +329,7 @@ module tfe_tunnel_slots (
   always_ff @(posedge clk) begin
     if (!b_valid) begin
       q_distance         <= query_sn - pointer;
+      q_load_distance    <= query_sn - load_sn;
       q_closed           <= behind({query_sn[15:4], 2'b11, query_sn[1:0]}, pointer);
       q_parity_state     <= parity_state[query_sn[1:0]];
       q_parity_same_base <= parity_base[query_sn[1:0]][15:4] == query_sn[15:4]
@@ -310,6 +337,9 @@ module tfe_tunnel_slots (
       q_parity_target    <= parity_base[query_sn[1:0]][15:4] == query_sn[15:4]
                          && parity_row[query_sn[1:0]] == query_sn[3:2];
       q_parity_newer     <= behind(query_sn, parity_base[query_sn[1:0]]);
+      q_tail_seen        <= query_tail_seen;
+      q_tail_bad         <= query_tail_bad;
+      q_tail_closed      <= query_tail_closed;
 
       p_parity_state  <= parity_state[pointer[1:0]];
       p_parity_target <= parity_base[pointer[1:0]][15:4] == pointer[15:4]
@@ -341,7 +371,9 @@ module tfe_tunnel_slots (
         c_held[r]    <= held && query_sn == {parity_base[check_column][15:4], 2'(r), check_column};
       end
 
+      m_valid  <= commit_valid;
       m_closed <= behind({parity_base[commit_slot[1:0]][15:4], 2'b11, commit_slot[1:0]}, pointer);
+      m_last   <= pointer == {parity_base[commit_slot[1:0]][15:4], 2'b11, commit_slot[1:0]};
     end
   end
 
@@ -350,35 +382,57 @@ module tfe_tunnel_slots (
   // ---------------------------------------------------------------------------
 
   typedef enum logic [2:0] {
-    QUERY_WRITE, QUERY_HOLD, QUERY_OLD, QUERY_DUPLICATE, QUERY_PARITY_DROP, QUERY_RESYNC, QUERY_LOAD
+    QUERY_WRITE, QUERY_HOLD, QUERY_OLD, QUERY_DUPLICATE, QUERY_PARITY_DROP, QUERY_RESYNC, QUERY_LOAD,
+    QUERY_MALFORMED
   } query_result_t;
 
   query_result_t query_result;
+  logic          pointer_load;
+  logic [15:0]   distance;
+
+  // A data packet held behind the loading packet is decided in the cycle of
+  // that packet's good commit, against the SN the pointer is loaded from
+  assign distance = pointer_loaded ? q_distance : q_load_distance;
 
   always_comb begin
     query_result = QUERY_HOLD;
     if (!query_parity) begin
-      if (!pointer_loaded) begin
-        query_result = QUERY_LOAD;
-      end else if (q_distance[15]) begin
+      if (!pointer_loaded && !pointer_load) begin
+        query_result = query_result_t'(load_pending ? QUERY_HOLD : QUERY_LOAD);
+      end else if (drain) begin
+        // The packet that started the drain waits for its end, even when
+        // the drain has brought the pointer within 32 of it
+        query_result = QUERY_HOLD;
+      end else if (distance[15]) begin
         query_result = QUERY_OLD;
-      end else if (q_distance >= 16'd32) begin
-        query_result = query_result_t'(drain ? QUERY_HOLD : QUERY_RESYNC);
+      end else if (distance >= 16'd32) begin
+        // The drain starts only for a packet that is well formed or whose
+        // end the input buffer cannot hold
+        if (q_tail_seen && q_tail_bad) begin
+          query_result = QUERY_MALFORMED;
+        end else if (q_tail_seen || q_tail_closed) begin
+          query_result = QUERY_RESYNC;
+        end
       end else if (q_data_state == DATA_VALID && q_data_same) begin
         query_result = QUERY_DUPLICATE;
       end else if ((q_parity_state == PARITY_REBUILT || q_parity_state == PARITY_RECOVERING)
                    && q_parity_target) begin
         query_result = QUERY_DUPLICATE;
-      end else if (q_distance >= 16'd16 || q_data_state != DATA_FREE) begin
+      end else if (distance >= 16'd16 || q_data_state != DATA_FREE) begin
         query_result = QUERY_HOLD;
       end else begin
         query_result = QUERY_WRITE;
       end
     end else begin
-      if (!pointer_loaded || q_closed) begin
+      if (load_pending) begin
+        query_result = QUERY_HOLD;
+      end else if (!pointer_loaded || q_closed) begin
         query_result = QUERY_PARITY_DROP;
       end else if (q_distance >= 16'd32 && !q_distance[15]) begin
         query_result = QUERY_PARITY_DROP;
+      end else if (|q_filling || q_parity_state == PARITY_FILLING) begin
+        // A commit still due from an earlier packet decides the outcome
+        query_result = QUERY_HOLD;
       end else if (&q_covered) begin
         query_result = QUERY_PARITY_DROP;
       end else if (q_parity_state != PARITY_FREE && (q_parity_same_base || q_parity_newer)) begin
@@ -395,8 +449,17 @@ module tfe_tunnel_slots (
 
   assign query_apply   = b_valid & (b_op == OP_QUERY) & query_valid;
   assign verdict_valid = query_apply & (query_result != QUERY_HOLD) & (query_result != QUERY_RESYNC);
-  assign verdict_write = query_result == QUERY_WRITE || query_result == QUERY_LOAD;
   assign verdict_slot  = query_parity ? {2'b00, query_sn[1:0]} : query_sn[3:0];
+
+  always_comb begin
+    case (query_result)
+      QUERY_OLD:         verdict_kind = VERDICT_OLD;
+      QUERY_DUPLICATE:   verdict_kind = VERDICT_DUPLICATE;
+      QUERY_PARITY_DROP: verdict_kind = VERDICT_PARITY;
+      QUERY_MALFORMED:   verdict_kind = VERDICT_MALFORMED;
+      default:           verdict_kind = VERDICT_WRITE;
+    endcase
+  end
 
   // ---------------------------------------------------------------------------
   // Pointer decision
@@ -460,7 +523,6 @@ module tfe_tunnel_slots (
   assign pointer_step  = pointer_apply
                        & (point_result == POINT_DATA || point_result == POINT_REBUILT
                           || point_result == POINT_SKIP);
-
   // ---------------------------------------------------------------------------
   // Column check decision
   // ---------------------------------------------------------------------------
@@ -511,13 +573,26 @@ module tfe_tunnel_slots (
   // Handshakes
   // ---------------------------------------------------------------------------
 
-  assign commit_ready        = b_valid & (b_op == OP_COMMIT);
-  assign emit_done_ready     = b_valid & (b_op == OP_DONE);
+  assign commit_ready        = b_valid & m_valid;
+  assign emit_done_ready     = b_valid & emit_done;
   assign recovery_done_ready = b_valid & (b_op == OP_RECOVERED);
+
+  // ---------------------------------------------------------------------------
+  // Pointer load, at the good tun_tlast of the packet that claimed it
+  // ---------------------------------------------------------------------------
+
+  assign pointer_load = commit_ready & ~commit_parity & load_pending & commit_good;
 
   // ---------------------------------------------------------------------------
   // Column wait timer
   // ---------------------------------------------------------------------------
+
+  // The wait stands still while reassembly holds the pointer's descriptors
+  // (bb_tready back-pressure), because the parity it waits for may be held
+  // behind that same output.
+  logic output_held;
+
+  assign output_held = emit_valid | (action_count >= 3'd3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -526,10 +601,10 @@ module tfe_tunnel_slots (
       wait_expired <= 1'b0;
     end else begin
       wait_limit <= column_wait;
-      if (pointer_step || pointer_reload) begin
+      if (pointer_step || pointer_reload || pointer_load) begin
         wait_count   <= '0;
         wait_expired <= 1'b0;
-      end else begin
+      end else if (!output_held) begin
         if (wait_count != 32'hFFFF_FFFF) begin
           wait_count <= wait_count + 32'd1;
         end
@@ -546,16 +621,21 @@ module tfe_tunnel_slots (
 
   assign done_slot = action_sn[action_read_ptr][3:0];
 
-  // Table writes. Operations are serialised, so each table takes at most
-  // one write a cycle.
+  // Table writes. A data slot takes at most one write a cycle. The parity
+  // writes of one cycle go to different slots, except that a column close
+  // and a finished rebuilt readout may both free the same slot.
   logic          data_set;
   logic          data_commit;
   logic [15:0]   data_free;
-  logic          parity_write;
-  logic [1:0]    parity_index;
-  parity_state_t parity_next;
   logic          parity_set;
   logic          parity_commit;
+  logic          parity_closed;
+  logic          parity_close;
+  logic          parity_release;
+  parity_state_t parity_next [4];
+
+  // A pointer step in the commit's own cycle can close the column
+  assign parity_closed = m_closed | (pointer_step & m_last);
 
   always_comb begin
     data_set    = query_apply & ~query_parity
@@ -573,35 +653,32 @@ module tfe_tunnel_slots (
       data_free[done_slot] = 1'b1;
     end
 
-    parity_set    = query_apply & query_parity & (query_result == QUERY_WRITE);
-    parity_commit = commit_ready & commit_parity;
-    parity_write  = 1'b0;
-    parity_index  = query_sn[1:0];
-    parity_next   = PARITY_FILLING;
-    if (parity_set) begin
-      parity_write = 1'b1;
-    end else if (parity_commit) begin
-      parity_write = 1'b1;
-      parity_index = commit_slot[1:0];
-      parity_next  = parity_state_t'((commit_good && !m_closed) ? PARITY_FULL : PARITY_FREE);
-    end else if (emit_done_ready && action_release[action_read_ptr]) begin
-      parity_write = 1'b1;
-      parity_index = done_slot[1:0];
-      parity_next  = PARITY_FREE;
-    end else if (recovery_done_ready) begin
-      parity_write = 1'b1;
-      parity_index = recovery_parity_slot;
-      parity_next  = PARITY_REBUILT;
-    end else if (pointer_step && pointer[3:2] == 2'b11 && p_parity_matrix
-                 && (p_parity_state == PARITY_FULL || p_parity_state == PARITY_REBUILT)
-                 && point_result != POINT_REBUILT) begin
-      parity_write = 1'b1;
-      parity_index = pointer[1:0];
-      parity_next  = PARITY_FREE;
-    end else if (check_start) begin
-      parity_write = 1'b1;
-      parity_index = check_column;
-      parity_next  = PARITY_RECOVERING;
+    parity_set     = query_apply & query_parity & (query_result == QUERY_WRITE);
+    parity_commit  = commit_ready & commit_parity;
+    parity_release = emit_done_ready & action_release[action_read_ptr];
+    parity_close   = pointer_step && pointer[3:2] == 2'b11 && p_parity_matrix
+                  && (p_parity_state == PARITY_FULL || p_parity_state == PARITY_REBUILT)
+                  && point_result != POINT_REBUILT;
+    for (int c = 0; c < 4; c++) begin
+      parity_next[c] = parity_state[c];
+      if (check_start && check_column == 2'(c)) begin
+        parity_next[c] = PARITY_RECOVERING;
+      end
+      if (parity_close && pointer[1:0] == 2'(c)) begin
+        parity_next[c] = PARITY_FREE;
+      end
+      if (recovery_done_ready && recovery_parity_slot == 2'(c)) begin
+        parity_next[c] = PARITY_REBUILT;
+      end
+      if (parity_release && done_slot[1:0] == 2'(c)) begin
+        parity_next[c] = PARITY_FREE;
+      end
+      if (parity_commit && commit_slot[1:0] == 2'(c)) begin
+        parity_next[c] = parity_state_t'((commit_good && !parity_closed) ? PARITY_FULL : PARITY_FREE);
+      end
+      if (parity_set && query_sn[1:0] == 2'(c)) begin
+        parity_next[c] = PARITY_FILLING;
+      end
     end
   end
 
@@ -662,21 +739,19 @@ module tfe_tunnel_slots (
         end
       end
       for (int c = 0; c < 4; c++) begin
-        if (parity_write && parity_index == 2'(c)) begin
-          parity_state[c] <= parity_next;
-          if (parity_set) begin
-            parity_base[c]      <= query_sn;
-            parity_length[c]    <= query_offset;
-            parity_timestamp[c] <= query_timestamp;
-          end
-          if (parity_commit) begin
-            parity_words[c] <= commit_words;
-          end
-          if (check_start) begin
-            parity_row[c]       <= missing_row;
-            parity_length[c]    <= {5'b0, rebuilt_words, 3'b0};
-            parity_timestamp[c] <= rebuilt_offset;
-          end
+        parity_state[c] <= parity_next[c];
+        if (parity_set && query_sn[1:0] == 2'(c)) begin
+          parity_base[c]      <= query_sn;
+          parity_length[c]    <= query_offset;
+          parity_timestamp[c] <= query_timestamp;
+        end
+        if (parity_commit && commit_slot[1:0] == 2'(c)) begin
+          parity_words[c] <= commit_words;
+        end
+        if (check_start && check_column == 2'(c)) begin
+          parity_row[c]       <= missing_row;
+          parity_length[c]    <= {5'b0, rebuilt_words, 3'b0};
+          parity_timestamp[c] <= rebuilt_offset;
         end
       end
     end
@@ -703,7 +778,8 @@ module tfe_tunnel_slots (
       pointer              <= '0;
       pointer_loaded       <= 1'b0;
       drain                <= 1'b0;
-      reload_sn            <= '0;
+      load_pending         <= 1'b0;
+      resync_load          <= 1'b0;
       load_sn              <= '0;
       query_retry          <= 1'b0;
       check_column         <= '0;
@@ -712,19 +788,15 @@ module tfe_tunnel_slots (
       action_count         <= '0;
       emit_valid           <= 1'b0;
       recovery_start       <= 1'b0;
-      event_old            <= 1'b0;
-      event_duplicate      <= 1'b0;
       event_lost           <= 1'b0;
       event_rebuilt        <= 1'b0;
       event_parity_dropped <= 1'b0;
       event_resync         <= 1'b0;
     end else begin
-      event_old            <= 1'b0;
-      event_duplicate      <= 1'b0;
       event_lost           <= 1'b0;
       event_rebuilt        <= recovery_done_ready;
-      event_parity_dropped <= parity_commit & commit_good & m_closed;
-      event_resync         <= 1'b0;
+      event_parity_dropped <= parity_commit & commit_good & parity_closed;
+      event_resync         <= pointer_load & resync_load;
       recovery_start       <= check_start;
 
       if (emit_valid && emit_ready) begin
@@ -734,22 +806,23 @@ module tfe_tunnel_slots (
       // Query
       if (query_apply) begin
         query_retry <= query_result == QUERY_HOLD || query_result == QUERY_RESYNC;
-        case (query_result)
-          QUERY_LOAD: begin
-            pointer        <= query_sn;
-            load_sn        <= query_sn;
-            pointer_loaded <= 1'b1;
-          end
-          QUERY_OLD:         event_old            <= 1'b1;
-          QUERY_DUPLICATE:   event_duplicate      <= 1'b1;
-          QUERY_PARITY_DROP: event_parity_dropped <= 1'b1;
-          QUERY_RESYNC: begin
-            drain        <= 1'b1;
-            reload_sn    <= query_sn;
-            event_resync <= 1'b1;
-          end
-          default: ;
-        endcase
+        if (query_result == QUERY_LOAD) begin
+          load_sn      <= query_sn;
+          load_pending <= 1'b1;
+        end
+        if (query_result == QUERY_RESYNC) begin
+          drain <= 1'b1;
+        end
+      end
+
+      // Load, or after a malformed loading packet stay unloaded
+      if (data_commit && load_pending) begin
+        load_pending <= 1'b0;
+        resync_load  <= 1'b0;
+      end
+      if (pointer_load) begin
+        pointer        <= load_sn;
+        pointer_loaded <= 1'b1;
       end
 
       if (emit_done_ready) begin
@@ -759,11 +832,12 @@ module tfe_tunnel_slots (
       // Pointer
       if (pointer_apply) begin
         case (point_result)
-          // The reload passes a loss marker, so reassembly hunts for the
-          // next inner header instead of joining two unrelated streams.
+          // The drain ends with a loss marker, so reassembly hunts for the
+          // next inner header instead of joining two unrelated streams. The
+          // held packet then loads the pointer as after a reset.
           POINT_RELOAD: begin
-            pointer                          <= reload_sn;
-            load_sn                          <= reload_sn;
+            pointer_loaded                   <= 1'b0;
+            resync_load                      <= 1'b1;
             drain                            <= 1'b0;
             emit_valid                       <= 1'b1;
             emit_kind                        <= EMIT_LOST;
