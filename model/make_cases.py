@@ -808,6 +808,21 @@ def baseband_group(source, lengths, rng):
     return records
 
 
+def late_tail(stream, source):
+    """Malformed 4-word packets 32 or more ahead, inside a matrix.
+
+    The last word comes 0 to 3 cycles late, so the packet can be decided
+    before its end is seen and again after its end has left the input buffer.
+    """
+    rng = random.Random(23)
+    records = source.group(sizes_of(rng, 16, 64, 512))
+    stream.send_all(records[:6])
+    for gap in range(4):
+        stream.send_with_gap(malformed_data(source.sn + 40 + gap, 14, rng), gap)
+    stream.send_all(records[6:])
+    stream.idle(300)
+
+
 def run_admission():
     rng = random.Random(20)
     stream = Stream()
@@ -835,6 +850,8 @@ def run_admission():
         for matrix in range(2):
             stream.send_all(source.group(sizes_of(rng, 16, 64, 512)))
         stream.idle(300)
+        if number == 3:
+            late_tail(stream, source)
 
     # Malformed packets with the SN of an emitted packet and of a held one
     stream.reset_at_wait(5)
