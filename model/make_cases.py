@@ -974,7 +974,13 @@ def run_cut(base):
         start += len(out)
     stream.idle(100)
 
-    registers = [counted, counter_block(stream.counters(), started=len(cuts), underflow=1200)]
+    # A stale frame older than frame 2 follows frame 1's samples, and must be
+    # discarded during frame 2's bootstrap
+    stale = [0x2F, 64, 1]
+    params += stale
+
+    registers = [counted, counter_block(stream.counters(), started=len(cuts), underflow=1200,
+                                        discarded=1)]
     write_case("cut", stream, registers, samples, params)
 
 
