@@ -924,7 +924,20 @@ def run_stream():
         stream.send(source.parity(5680 + c))
     stream.idle(300)
 
+    # Matrix C in order, then a jump of 48 SNs, so the packet that reloads
+    # the pointer takes the slot the pointer stands at. bb_tready is held low
+    # from the 14th last bb_ word of C, so the drain's loss marker waits behind C's
+    # last words until that packet has been written.
+    if source.sn != 5696:
+        raise tm.ModelError("stream does not reach matrix C")
+    stream.send_all(source.group(sizes_of(rng, 16, 128, 384)))
+    drain_stall_at = sum(len(tm.words_of(payload)) for _, payload in stream.reassembly.baseband) - 14
+    source.skip_to(source.sn + 48)
+    stream.send_all(source.group(sizes_of(rng, 8, 128, 384)))
+    stream.idle(300)
+
     params = [wait, stall_at, 13197] + [low << 8 | high for low, high in segments]
+    params += [drain_stall_at, 400]
     write_case("stream", stream, stream.counter_blocks(), params=params)
 
 
