@@ -926,8 +926,8 @@ def run_stream():
 
     # Matrix C in order, then a jump of 48 SNs, so the packet that reloads
     # the pointer takes the slot the pointer stands at. bb_tready is held low
-    # from the 14th last bb_ word of C, so the drain's loss marker waits behind C's
-    # last words until that packet has been written.
+    # from the 14th last bb_ word of C, so the drain's loss marker waits
+    # behind C's last words until that packet has been written.
     if source.sn != 5696:
         raise tm.ModelError("stream does not reach matrix C")
     stream.send_all(source.group(sizes_of(rng, 16, 128, 384)))
