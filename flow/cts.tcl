@@ -145,6 +145,29 @@ proc update_latencies {} {
   sta::worst_slack_cmd max
 }
 
+# Dummy loads of the builder, whose outputs drive nothing
+proc is_dummy_load {inst} {
+  if {![string match clkload* [$inst getName]]} {
+    return 0
+  }
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc dummy_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_dummy_load [$iterm getInst]]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 proc input_loads {net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -155,9 +178,20 @@ proc input_loads {net} {
   return $loads
 }
 
-# Buffers left without a load, from a net upwards
+proc remove_dummy_loads {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_dummy_load [$iterm getInst]]} {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+}
+
+# Buffers left without a load, from a net upwards. A net whose only loads
+# are the builder's dummy loads counts as unloaded, or a gated subtree
+# emptied by the clones would stay behind, undriven.
 proc remove_unloaded {net} {
-  while {[input_loads $net] == 0} {
+  while {[input_loads $net] - [dummy_loads $net] == 0} {
+    remove_dummy_loads $net
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -825,6 +859,31 @@ read_constraints
 set_wire_rc -clock -layer $::env(CTS_MIN_LAYER)
 set_dont_use $::env(PLACE_DONT_USE)
 estimate_parasitics -placement
+
+# Undriven nets
+# A tree edit that leaves a load on a net without a driver stops the stage
+# here, because the repair below would buffer such a net as a signal.
+set undriven {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set driven [expr {[llength [$net getBTerms]] > 0}]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driven 1
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {!$driven && $loads > 0} {
+    lappend undriven [$net getName]
+  }
+}
+if {[llength $undriven]} {
+  error "cts: [llength $undriven] undriven nets with loads: [lrange $undriven 0 9]"
+}
 
 # ----------------------------------------------------------------------------
 # Legalisation and repair, slow and fast corners
