@@ -424,8 +424,21 @@ foreach name $gates {
       $iterm connect $net
       lappend taken $iterm
     }
+    # The clone and its buffer go to the leaf buffer nearest the group's
+    # centroid. The centroid itself can fall inside an SRAM's halo, and the
+    # legaliser then parted a clone from its buffer by 219 um (signoff-12).
+    set centre_x [expr {$sum_x / [llength $near]}]
+    set centre_y [expr {$sum_y / [llength $near]}]
+    set site {}
+    foreach entry $near {
+      lassign $entry iterm distance x y
+      set offset [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {![llength $site] || $offset < [lindex $site 0]} {
+        set site [list $offset $x $y]
+      }
+    }
     foreach inst [list $clone $leaf_driver] {
-      $inst setLocation [expr {int($sum_x / [llength $near])}] [expr {int($sum_y / [llength $near])}]
+      $inst setLocation [lindex $site 1] [lindex $site 2]
       $inst setPlacementStatus PLACED
     }
     lappend clones [list [$clone getName] $name $net]
