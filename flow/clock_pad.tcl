@@ -178,3 +178,66 @@ proc pad_clock_tree {window sram_window} {
   puts "clock pad: $pad_count delay buffers"
   return $pad_count
 }
+
+# ----------------------------------------------------------------------------
+# Slow clock nets
+# ----------------------------------------------------------------------------
+# A bottom-level tree net that is routed round an SRAM can leave a register
+# clock pin with several times the slew of its neighbours (575 ps at the
+# typical corner in signoff-12, against a limit of 150 ps). On such a net
+# the loads beyond the median distance from the driver get a buffer of
+# their own at their centroid. The limit is taken at the slow corner, where
+# the design's worst clock pin in release 1.0 read about 0.2 ns.
+proc split_slow_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  sta::worst_slack_cmd max
+  set nets {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock] || [string match *lgcp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {[$net getName] ni $nets} {
+        lappend nets [$net getName]
+        puts [format "clock slew: %s %.3f ns on %s" [get_full_name $pin] $slew [$net getName]]
+      }
+    }
+  }
+  set count 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    set driver [$block findInst [pad_driver $net]]
+    lassign [$driver getLocation] x y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found px py
+      lappend loads [list [expr {abs($px - $x) + abs($py - $y)}] $iterm $px $py]
+    }
+    set loads [lsort -real -index 0 $loads]
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $far {
+      lassign $entry distance iterm px py
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set sum_x [expr {$sum_x + $px}]
+      set sum_y [expr {$sum_y + $py}]
+    }
+    set location [list [expr {$sum_x / [llength $far] / $dbu}] [expr {$sum_y / [llength $far] / $dbu}]]
+    insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -net $name -load_pins $pins -location $location \
+      -buffer_name clock_split -net_name clock_split_net
+    puts [format "clock slew: %s split, %d of %d loads moved to a buffer at %.0f %.0f um" \
+      $name [llength $far] [llength $loads] {*}$location]
+    incr count
+  }
+  puts "clock slew: $count nets split"
+  return $count
+}

@@ -114,7 +114,9 @@ global_route -start_incremental
 # Clock padding, in the frozen flow only. The ECO keeps the frozen tree.
 if {[info exists ::env(CLOCK_PAD)] && $::env(CLOCK_PAD)} {
   source $::env(FLOW_DIR)/clock_pad.tcl
-  if {[pad_clock_tree $::env(CLOCK_PAD_WINDOW) $::env(CLOCK_PAD_SRAM_WINDOW)]} {
+  set tree_edits [pad_clock_tree $::env(CLOCK_PAD_WINDOW) $::env(CLOCK_PAD_SRAM_WINDOW)]
+  incr tree_edits [split_slow_clock_nets 0.21]
+  if {$tree_edits} {
     read_constraints
     set_propagated_clock [all_clocks]
   }
