@@ -102,6 +102,13 @@ ci-14       7f707bf     ``.ci/run`` on a clean clone, empty HOME      passes in 
                                                                       priority beside signoff-11
 power-1     19e9147     ``signoff run --only power`` on               40.477 mW: clock 18.216, registers
                         signoff-11's 9_repair.odb (round 1)           20.881, logic 1.304, SRAMs 0.076
+bench-23    15cde6e     ``signoff run --only design,bench``, bench    13 of 16 items pass: runs admission,
+                        of 15cde6e on the RTL of 04e2779              stream and cut fail (43 error lines)
+func-23     15cde6e     ``make ci-function``                          bench 12 of 12 runs, coverage pass,
+                                                                      mutants 26 of 30 and 17 of 20; one
+                                                                      word a cycle from 4-word packets
+mut-23      4582eec     ``signoff run --only mutants``                27 of 30 and 19 of 20 (control);
+                                                                      survivors 22, 23, 29 and 104
 ==========  ==========  ============================================  ======================================
 
 Records:
@@ -158,6 +165,12 @@ Records:
 * ``29_signoff_eleventh.rst``: first ``make signoff`` of the gated design,
   its stop at detailed routing, the antenna buffer round, and the power of
   the resumed build (signoff-11, power-1).
+* ``30_port_defects.rst``: six defects at the ports, the runs that show
+  them on the old RTL and the function runs of the mended RTL (bench-23,
+  func-23, mut-23).
+* ``31_signoff_twelfth.rst``: ``make signoff`` of the mended RTL, its
+  undriven gated subtree roots, the late fifo gate clone and the clock-pin
+  slew, and the fixes that followed (signoff-12).
 
 ``layout.png`` is written by ``scripts/layout_image.py`` (``make
 layout-image``) from the frozen GDS of run signoff-10.
