@@ -25,22 +25,32 @@ the lock check then reports the newer locked limits, which that commit does
 not hold.
 
 **Release 1.1** (clock gating for power, at the frozen outline, clock and
-targets, with the bench held fixed) is **not signed off**. Its RTL puts
-eleven more register groups behind clock gates (4,114 flip-flops, 17.1 mW
-of release 1.0's register power, specification section "Clock gates"), its
-clock tree clones each gate at its leaf buffers with a distribution of its
-own, `scan_en` is timed in the shift mode, and the locked limits add a goal
-of at most 50.0 mW at both levels. Its first `make signoff` (run signoff-11, in a clean
-clone of 686a944) stopped at detailed routing on one antenna violation that
-three diodes did not clear. The route stage now puts a buffer at such a pin
-(19e9147), and the build was resumed in the same clone from global routing.
-On its first repair round's database sign-off's power check read
-**40.5 mW** on the workload (run power-1), against 66.8 mW in release 1.0 and
-the goal of 50.0 mW. The resumed run had not reached sign-off when this was
-written, so release 1.1 is neither signed off nor released, no release run
-was made, and the ECO has not been carried to its frozen database yet. The
-table below gives what release 1.1 has measured so far, with release 1.0's
-figure beside each.
+targets, and the mends of six defects found at the ports) is **not signed
+off**. Its RTL puts eleven more register groups behind clock gates (4,114
+flip-flops, 17.1 mW of release 1.0's register power, specification section
+"Clock gates"), its clock tree clones each gate at its leaf buffers with a
+distribution of its own, `scan_en` is timed in the shift mode, and the
+locked limits add a goal of at most 50.0 mW at both levels.
+
+The RTL also mends six defects at the ports (run record 30): a malformed
+data packet no longer acts by its SN, parity right behind its column's last
+row is dropped and counted, the column wait no longer runs out under
+`bb_tready` back-pressure, a `boot_start` during a bootstrap restarts it, a
+cut no longer counts an underflow for the next frame's sample 0, and a
+lossless stream of 4-word packets or longer is taken at one word a cycle.
+The bench has twelve runs, three of them for these defects, and they fail on
+the RTL before the mends (run bench-23).
+
+The first `make signoff` of this RTL (signoff-12, clean clone of 15cde6e)
+reached the GDS and failed sign-off's structure (ten undriven roots of
+emptied gated subtrees), clock-pin slew (575 ps at typical) and SRAM input
+slew (0.611 of 0.595 ns) checks, and the project's clock report (insertion
+3.891 ns, skew 0.607 ns), with power at 41.6 mW on the workload (run record
+31). The tree and repair stages were mended (6eb4307, 72f4f56, f7c7a48) and
+the frozen level is being built again from signoff-12's placement
+(signoff-13). No release run has been made, and the ECO has not been
+carried to a release 1.1 frozen database. The table below gives what
+release 1.1 has measured so far, with release 1.0's figure beside each.
 
 A rebuild on one machine gives the same design. A second build of f48d0be
 (run rebuild-4) gave every stage file of both levels, through both GDS
@@ -63,11 +73,12 @@ change the clock tree stage (run record 28).
 | Port skew at the port registers | <= 0.5 ns | 0.302 ns on the routed trial | 0.267 ns | trial-rt, 08ee87a |
 | Clock-pin slew at typical | <= 150 ps | 100.7 ps on the routed trial | 131.0 ps | trial-rt, 08ee87a |
 | Core insertion delay and skew, all sinks (own script) | <= 3.0 ns, <= 0.6 ns | 2.551 ns, 0.527 ns on the routed trial | 2.598 ns, 0.539 ns | trial-rt, 08ee87a |
-| Bench, nine runs on the RTL | pass | pass, bench_cycles 827,608 | pass, 827,608 | gates-rtl, bdd6ab2 |
-| Line and branch coverage | >= 90% | 98.3%, 95.4% | 98.4%, 96.3% | gates-rtl, bdd6ab2 |
-| Mutants caught | 85% of all, 70% of control | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 | gates-rtl, bdd6ab2 |
+| Bench on the RTL | pass | twelve runs pass, bench_cycles 827,608; the three new runs fail on the RTL before the mends | nine runs pass, 827,608 | func-23, 15cde6e; bench-23 |
+| Ingress words per cycle of `tun_tvalid`, lossless, 4-word packets and up | >= 1.0 | 1.000 at 4, 5, 6, 7, 8, 10 and 12 words and a 4 to 7 mix | 0.294 at 4 words, 1.000 from 10 | func-23, 15cde6e |
+| Line and branch coverage | >= 90% | 98.0%, 95.4% | 98.4%, 96.3% | func-23, 15cde6e |
+| Mutants caught | 85% of all, 70% of control | 27 of 30, 19 of 20 (survivors 22, 23, 29, 104; run record 30) | 27 of 30, 16 of 20 | mut-23, 4582eec |
 | Gate enables cover their registers | all | 11 of 11 proved, both bad enables rejected | (one gate, not proved) | gates-3, edaaf45 |
-| Gates, gated flops and enable cones in the netlist | table | 12 gates, 6,121 gated flops, all pass | 1 gate, 2,007 flops | gates-4, 488dd75 |
+| Gates, gated flops and enable cones in the netlist | table | 12 gates, 6,122 gated flops, all pass | 1 gate, 2,007 flops | check-clock-gates, 15cde6e |
 | `scan_en` timed in the shift mode | slack >= 0 | worst hold +0.245 ns (ring enables, fast), on release 1.0's databases | not timed | scan-en, a48c643 |
 | Everything else of release 1.0's table, and the ECO | as release 1.0 | not yet measured on release 1.1 | see below | |
 
