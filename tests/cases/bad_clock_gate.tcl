@@ -34,7 +34,7 @@ if {[dict size $chain_of] == 0} {
 
 # ----------------------------------------------------------------------------
 # Flops behind a gate: follow GCLK through the clock tree's buffers and
-# inverters down to clock pins
+# inverters down to clock pins, past the antenna diodes of routing
 # ----------------------------------------------------------------------------
 proc gated_flops {net} {
   set flops {}
@@ -47,6 +47,8 @@ proc gated_flops {net} {
     set pin    [[$iterm getMTerm] getName]
     if {$pin eq "CLK"} {
       lappend flops [string map {\\ {}} [$inst getName]]
+    } elseif {$master eq "sg13g2_antennanp"} {
+      continue
     } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|inv)_} $master]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
