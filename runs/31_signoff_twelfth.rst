@@ -26,25 +26,34 @@ after the third repair round::
 2. Sign-off of the frozen level
 ===============================
 
-The frozen level failed three checks and passed the rest that had run when
-the build was read (design, size, bench, placement, parasitics, equiv,
-slack, corners, antenna, crossings, coverage, grid, constrained, sdc,
-exceptions, routing, macros, power, lvs, gatesim, ir, rtl)::
+The frozen level ended with 25 checks passed and three failed, DRC and LVS
+among the passes (DRC took 3,927 s)::
 
+    SIGNOFF FAIL tfe (not signed off): 25 passed; failed: structure, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
     FAIL  structure    5 of 6 items passed, 25 s
             fail undriven: 10 undriven nets and pins not listed under [[allow]] what = "undriven": clkbuf_0_u_parser.frame_clk.A, clkbuf_0_u_regs.count_clk.A, ...
     FAIL  electrical   17 of 19 items passed, 131 s
             fail slew/func/slow_1p08V_125C: 1 pins over; worst u_guard2.u_macro/A_DIN[58] 0.6111 ns (at most 0.5952)
     FAIL  clocks       14 of 16 items passed, 293 s
             fail slew/func/typ_1p20V_25C: 575.4 ps (at most 150), u_tunnel.u_ingress.in_data[4]$_DFF_P_/CLK; 14 of 10826 pins over
+    figures: ... cell_area_um2=1.35e+06 wire_length_um=3.948e+06 power_mw=41.584 ...
 
 The project's clock report on the final database also failed::
 
     FAIL  core_clk: insertion delay 3.891 ns over 3.0 ns at u_parser.frame[245]$_DFFE_PP_/CLK
     FAIL  core_clk: skew 0.607 ns over 0.6 ns (u_tunnel.u_ingress.in_data[4]$_DFF_P_/CLK to u_parser.frame[245]$_DFFE_PP_/CLK)
 
-The instance power of sign-off's power check on the workload sums to
-41.6 mW (goal 50.0 mW).
+Sign-off's power on the workload is 41.584 mW (goal 50.0 mW). Of the
+project's own checks, the clock gate proofs, the netlist check of gates,
+the scan flush of all 17 chains, the four-state run and the hand-off views
+passed. The scan flush's bad case stopped with an error before its
+simulation, because its walk from a gate to its flops met an antenna diode
+on a gated clock net::
+
+    Error: bad_clock_gate.tcl, 101 bad_clock_gate: gated clock reaches ANTENNA_148 pin A (sg13g2_antennanp)
+
+The walk now passes diodes (f7705c3). Run again on signoff-12's database,
+the bad case closes all 79 gates and exactly the 16 core chains fail.
 
 3. Causes and fixes
 ===================

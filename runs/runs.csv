@@ -47,4 +47,4 @@ gate-trial-cts,2026-12-24,08ee87a,6_cts,0.135,0.000,0.037,,,1299377,release 1.0 
 gate-trial-route,2026-12-24,08ee87a,9_repair,0.214,0.000,-0.098,0,,1324390,first repair round only (rounds 2 and 3 stopped); hold -0.098 ns and TNS -0.453 ns in the flow's session; sign-off clocks and electrical pass
 signoff-11,2026-12-24,686a944,8_route,,,,0,,,make signoff in a clean clone; stopped at detailed routing with one antenna violation left after three diode rounds (guard0_rdata[12] at a221oi A2; ratio 254 of 200)
 signoff-11r,2026-12-24,19e9147,9_repair_2,0.203,0.000,0.054,0,0,1324441,signoff-11 resumed from global routing after the antenna buffer round; flow session figures after round 2 of 3; power 40.477 mW on round 1 (power-1)
-signoff-12,2026-12-25,15cde6e,signoff,0.267,0.000,0.055,0,0,,make signoff in a clean clone; structure fails (10 undriven gated subtree roots); clocks fail (clock-pin slew 575.4 ps at typical); electrical fails (SRAM input slew 0.611 of 0.595 ns); own clock report 3.891 ns insertion and 0.607 ns skew; flow session figures after round 3
+signoff-12,2026-12-25,15cde6e,signoff,0.267,0.000,0.055,0,0,1350000,make signoff in a clean clone; SIGNOFF FAIL 25 passed; power 41.584 mW; structure fails (10 undriven gated subtree roots); clocks fail (clock-pin slew 575.4 ps at typical); electrical fails (SRAM input slew 0.611 of 0.595 ns); own clock report 3.891 ns insertion and 0.607 ns skew; flow session figures after round 3
