@@ -130,7 +130,9 @@ $(B)/final.def $(B)/final.v: $(B)/final.odb
 # Rerouting after each round leaves a few new misses, which the next round
 # repairs on a fresh extraction (runs route-7 and eco-7). The second round's
 # reroute left two scan data inputs at +0.047 ns of hold in run signoff-6,
-# under the 0.05 ns target, so the frozen level takes a third round.
+# under the 0.05 ns target, so the frozen level takes a third round. The
+# third round's tree edits left two scan data inputs at -0.017 ns of hold in
+# run signoff-13, so a fourth round repairs without touching the tree.
 $(B)/9_repair.odb: $(STAMPS)/repair
 	@$(call run,9_extract,$(OPENROAD) flow/route_extract.tcl)
 	@$(call run,9_repair,env CLOCK_PAD=1 REPAIR_OUT=9_repair $(OPENROAD) flow/route_repair.tcl)
@@ -139,9 +141,13 @@ $(B)/9_repair_2.odb: $(B)/9_repair.odb
 	@$(call run,9_extract_2,env REPAIR_START=$< $(OPENROAD) flow/route_extract.tcl)
 	@$(call run,9_repair_2,env CLOCK_PAD=1 REPAIR_START=$< REPAIR_OUT=9_repair_2 $(OPENROAD) flow/route_repair.tcl)
 
-$(B)/final.odb: $(B)/9_repair_2.odb
+$(B)/9_repair_3.odb: $(B)/9_repair_2.odb
 	@$(call run,9_extract_3,env REPAIR_START=$< $(OPENROAD) flow/route_extract.tcl)
-	@$(call run,9_repair_3,env CLOCK_PAD=1 REPAIR_START=$< $(OPENROAD) flow/route_repair.tcl)
+	@$(call run,9_repair_3,env CLOCK_PAD=1 REPAIR_START=$< REPAIR_OUT=9_repair_3 $(OPENROAD) flow/route_repair.tcl)
+
+$(B)/final.odb: $(B)/9_repair_3.odb
+	@$(call run,9_extract_4,env REPAIR_START=$< $(OPENROAD) flow/route_extract.tcl)
+	@$(call run,9_repair_4,env REPAIR_START=$< $(OPENROAD) flow/route_repair.tcl)
 
 $(B)/final.gds: $(STAMPS)/gds
 	@$(call run,9_gds,$(PYTHON_EXE) flow/gds.py --def $(B)/final.def --top $(DESIGN_NAME) --map $(LAYER_MAP) \
