@@ -27,7 +27,7 @@ type
   kind_t   : enum { DATA, PARITY };
   action_t : enum { WRITE, HOLD, LOAD, RESYNC,
                     DROP_OLD, DROP_DUPLICATE, DROP_CLOSED, DROP_COMPLETE,
-                    DROP_FAR, DROP_NEWER, DROP_UNSYNCED };
+                    DROP_FAR, DROP_NEWER, DROP_UNLOADED };
 
   packet_t : record
     kind : kind_t;
@@ -57,6 +57,7 @@ var
   parity  : array [column_t] of parity_slot_t;
   busy    : boolean;
   held    : packet_t;
+  heldbad : boolean;
 
   -- network and sender
   bag     : array [bag_t] of record used : boolean; packet : packet_t; end;
@@ -175,7 +176,7 @@ var c : column_t;
 begin
   if !synced then
     if p.kind = DATA then return LOAD; endif;
-    return DROP_UNSYNCED;
+    return DROP_UNLOADED;
   endif;
 
   d := dist(p.sn, ptr);
@@ -198,12 +199,11 @@ begin
   -- parity, p.sn is SNBase
   c := p.sn % COLUMNS;
   if closed(p.sn) then return DROP_CLOSED; endif;
-  if d >= WINDOW & d < AHEAD then return HOLD; endif;
   if d >= AHEAD & d < HALF then return DROP_FAR; endif;
-  if parity[c].owned & parity[c].base = p.sn then return DROP_DUPLICATE; endif;
   if present_count(p.sn) = ROWS then return DROP_COMPLETE; endif;
+  if parity[c].owned & parity[c].base = p.sn then return DROP_DUPLICATE; endif;
   if parity[c].owned & dist(parity[c].base, p.sn) < HALF then return DROP_NEWER; endif;
-  if parity[c].owned then return HOLD; endif;
+  if parity[c].owned | d >= WINDOW then return HOLD; endif;
   return WRITE;
 end;
 
@@ -344,13 +344,34 @@ begin
   undefine ptr;
   busy := false;
   undefine held;
+  undefine heldbad;
 end;
 
 -- ============================================================================
 -- Ingress
 -- ============================================================================
 
-procedure take(p : packet_t; retry : boolean);
+procedure release_held();
+begin
+  busy := false;
+  undefine held;
+  undefine heldbad;
+end;
+
+procedure load(sn : sn_t);
+begin
+  synced := true;
+  ptr := sn;
+  release_closed();
+  owed[sn] := true;
+  write_data(sn);
+end;
+
+-- A packet is judged well formed only at its tun_tlast, so a malformed
+-- packet (bad) takes every verdict that its header earns but is then
+-- dropped whole. Only a drain can begin before its end is seen (seen false),
+-- and that drain leaves the pointer unloaded.
+procedure take(p : packet_t; bad : boolean; seen : boolean; retry : boolean);
 var a : action_t;
 begin
   a := classify(p);
@@ -364,13 +385,14 @@ begin
     if p.kind = DATA then
       assert a = WRITE | a = HOLD "held data packet in unexpected state";
     else
-      assert a != RESYNC & a != LOAD & a != DROP_UNSYNCED "held parity packet in unexpected state";
+      assert a != RESYNC & a != LOAD & a != DROP_UNLOADED "held parity packet in unexpected state";
     endif;
   endif;
 
   cover "data held in the ahead band" p.kind = DATA & a = HOLD & dist(p.sn, ptr) >= WINDOW;
   cover "data held behind an owned slot" p.kind = DATA & a = HOLD & dist(p.sn, ptr) < WINDOW;
-  cover "held data written" retry & p.kind = DATA & a = WRITE;
+  cover "held data written" retry & p.kind = DATA & a = WRITE & !bad;
+  cover "held malformed data dropped" retry & p.kind = DATA & a = WRITE & bad;
   cover "parity held" p.kind = PARITY & a = HOLD;
   cover "held parity written" retry & p.kind = PARITY & a = WRITE;
   cover "late parity of a reused column dropped"
@@ -378,62 +400,71 @@ begin
   cover "parity dropped behind newer parity" a = DROP_NEWER;
   cover "parity of a complete column dropped" a = DROP_COMPLETE;
   cover "parity far ahead dropped" a = DROP_FAR;
+  cover "parity dropped while unloaded" a = DROP_UNLOADED;
   cover "duplicate dropped" a = DROP_DUPLICATE;
   cover "duplicate of a rebuilt packet dropped" a = DROP_DUPLICATE & rebuilt(p.sn);
   cover "old packet dropped" a = DROP_OLD;
-  cover "resync" a = RESYNC;
-  cover "pointer loaded after reset" a = LOAD;
+  cover "malformed packet with an old SN dropped" a = DROP_OLD & bad;
+  cover "resync" a = RESYNC & !bad;
+  cover "malformed packet ahead dropped before a drain" a = RESYNC & bad & seen;
+  cover "pointer loaded after reset" a = LOAD & !bad;
+  cover "malformed packet does not load the pointer" a = LOAD & bad;
 
   switch a
   case WRITE:
     if p.kind = DATA then
-      owed[p.sn] := true;
-      write_data(p.sn);
+      if bad then
+        owed[p.sn] := false;
+      else
+        owed[p.sn] := true;
+        write_data(p.sn);
+      endif;
     else
       write_parity(p.sn);
     endif;
-    busy := false;
-    undefine held;
+    release_held();
 
   case HOLD:
     if p.kind = DATA then owed[p.sn] := true; endif;
     busy := true;
     held := p;
+    heldbad := bad;
 
   case LOAD:
-    synced := true;
-    ptr := p.sn;
-    release_closed();
-    owed[p.sn] := true;
-    write_data(p.sn);
-    busy := false;
-    undefine held;
+    if !bad then load(p.sn); endif;
+    release_held();
 
-  -- drain through the ahead band, where a rebuilt packet can wait
+  -- The drain runs through the ahead band, where a rebuilt packet can wait,
+  -- and ends with the pointer unloaded. The packet then loads it.
   case RESYNC:
-    for k : 1..AHEAD do
-      if any_owned() then step(); endif;
-    end;
-    ptr := p.sn;
-    release_closed();
-    for s : slot_t do
-      assert !data[s].owned "slot left owned after resync";
-    end;
-    for c : column_t do
-      assert !parity[c].owned "parity slot left owned after resync";
-    end;
-    for n : sn_t do
-      assert !owed[n] "admitted packet lost at resync";
-    end;
-    owed[p.sn] := true;
-    write_data(p.sn);
-    busy := false;
-    undefine held;
+    if !(bad & seen) then
+      for k : 1..AHEAD do
+        if any_owned() then step(); endif;
+      end;
+      ptr := p.sn;
+      release_closed();
+      for s : slot_t do
+        assert !data[s].owned "slot left owned after resync";
+      end;
+      for c : column_t do
+        assert !parity[c].owned "parity slot left owned after resync";
+      end;
+      for n : sn_t do
+        assert !owed[n] "admitted packet lost at resync";
+      end;
+      synced := false;
+      undefine ptr;
+      if bad then
+        cover "drain for a malformed packet leaves the pointer unloaded" true;
+      else
+        load(p.sn);
+      endif;
+    endif;
+    release_held();
 
   case DROP_OLD, DROP_DUPLICATE, DROP_CLOSED, DROP_COMPLETE,
-       DROP_FAR, DROP_NEWER, DROP_UNSYNCED:
-    busy := false;
-    undefine held;
+       DROP_FAR, DROP_NEWER, DROP_UNLOADED:
+    release_held();
 
   else
     error "unexpected arrival";
@@ -495,7 +526,7 @@ ruleset b : bag_t do
     p := bag[b].packet;
     undefine bag[b];
     bag[b].used := false;
-    take(p, false);
+    take(p, false, true, false);
     rebase();
   end;
 
@@ -503,10 +534,28 @@ ruleset b : bag_t do
     bag[b].used & !busy
   ==>
   begin
-    take(bag[b].packet, false);
+    take(bag[b].packet, false, true, false);
     rebase();
   end;
+end;
 
+-- A malformed parity packet acts as a loss here, so only data is corrupted.
+-- Seen tells whether its end is in the input buffer before a drain begins.
+ruleset b : bag_t; seen : boolean do
+  rule "deliver malformed"
+    bag[b].used & !busy & bag[b].packet.kind = DATA
+  ==>
+  var p : packet_t;
+  begin
+    p := bag[b].packet;
+    undefine bag[b];
+    bag[b].used := false;
+    take(p, true, seen, false);
+    rebase();
+  end;
+end;
+
+ruleset b : bag_t do
   rule "lose"
     bag[b].used
   ==>
@@ -524,7 +573,7 @@ rule "retry held packet"
   busy & classify(held) != HOLD
 ==>
 begin
-  take(held, true);
+  take(held, heldbad, true, true);
   rebase();
 end;
 
