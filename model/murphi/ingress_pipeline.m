@@ -1,10 +1,11 @@
 -- ============================================================================
--- ingress_pipeline.m : tunnel slot protocol, cycle-level pipeline model
+-- ingress_pipeline.m : tunnel slot protocol, decision-cycle pipeline model
 -- ============================================================================
 
--- Same scaled matrix as the message model. One rule firing is one core_clk
--- cycle: every unit decides on the registered state and all updates land
--- together at the clock edge.
+-- Same scaled matrix as the message model. One rule firing is one decision
+-- cycle of the slot table: one operation is selected, and the commit at
+-- tun_tlast, the readout and the recovery are applied beside it. Every
+-- decision reads the registered state and all updates land together.
 const
   COLUMNS : 2;
   ROWS    : 2;
@@ -14,7 +15,9 @@ const
   SNMOD   : 32;
   HALF    : 16;
   BAG     : 2;
-  READOUT : 2;
+  QUEUE   : 1;
+  DELAY   : 5;
+  READOUT : 1;
   NORMALISE : true;
 
 type
@@ -23,17 +26,22 @@ type
   column_t : 0..COLUMNS-1;
   row_t    : 0..ROWS-1;
   bag_t    : scalarset(BAG);
+  queue_t  : 0..QUEUE-1;
   mask_t   : 0..4294967295;
 
   kind_t   : enum { DATA, PARITY };
   action_t : enum { WRITE, HOLD, LOAD, RESYNC,
                     DROP_OLD, DROP_DUPLICATE, DROP_CLOSED, DROP_COMPLETE,
-                    DROP_FAR, DROP_NEWER, DROP_UNSYNCED };
+                    DROP_FAR, DROP_NEWER, DROP_UNLOADED, DROP_MALFORMED };
+  op_t     : enum { OP_NONE, OP_QUERY, OP_QUERY_TAIL, OP_POINTER, OP_CHECK };
+  tlast_t  : enum { NO_TLAST, TLAST_GOOD, TLAST_BAD };
+  point_t  : enum { POINT_WAIT, POINT_DATA, POINT_REBUILT, POINT_SKIP, POINT_RELOAD };
 
-  -- ingress: idle, writing words up to tun_tlast, held with tun_tready low,
-  -- or held while a resync drains the slots
-  ingress_state_t : enum { IDLE, BODY, WAIT, DRAIN };
-  unit_state_t    : enum { FREE, RUNNING };
+  data_state_t   : enum { DATA_FREE, DATA_FILLING, DATA_VALID };
+  parity_state_t : enum { PARITY_FREE, PARITY_FILLING, PARITY_FULL,
+                          PARITY_RECOVERING, PARITY_REBUILT };
+  emit_t         : enum { EMIT_NONE, EMIT_DATA, EMIT_REBUILT, EMIT_LOST };
+  unit_state_t   : enum { FREE, RUNNING };
 
   packet_t : record
     kind : kind_t;
@@ -41,31 +49,50 @@ type
   end;
 
   data_slot_t : record
-    owned   : boolean;
+    state   : data_state_t;
     tag     : sn_t;
-    emitted : boolean;
     payload : mask_t;
   end;
 
   parity_slot_t : record
-    owned   : boolean;
+    state   : parity_state_t;
     base    : sn_t;
-    rebuilt : boolean;
     lost    : sn_t;
     payload : mask_t;
   end;
 
+  -- packet between its verdict and its tun_tlast
+  entry_t : record
+    packet : packet_t;
+    load   : boolean;
+  end;
+
+  descriptor_t : record
+    kind  : emit_t;
+    sn    : sn_t;
+    close : boolean;
+  end;
+
 var
   -- slot table and pointer
-  synced  : boolean;
+  loaded  : boolean;
   ptr     : sn_t;
+  drain   : boolean;
+  pending : boolean;
+  load_sn : sn_t;
   data    : array [slot_t] of data_slot_t;
   parity  : array [column_t] of parity_slot_t;
 
-  -- ingress
-  istate  : ingress_state_t;
-  packet  : packet_t;
-  left    : 0..2;
+  -- query register: a header passed to the slot table, held after HOLD,
+  -- and owning its SN unless a copy ahead of it is being written
+  qvalid  : boolean;
+  qheld   : boolean;
+  qowner  : boolean;
+  query   : packet_t;
+
+  -- packets being written, committed in order at tun_tlast
+  queue   : array [queue_t] of entry_t;
+  qcount  : 0..QUEUE;
 
   -- recovery: column, next row to read, running XOR
   rstate  : unit_state_t;
@@ -74,10 +101,10 @@ var
   rlost   : sn_t;
   racc    : mask_t;
 
-  -- reassembly: packet being read out and cycles left
+  -- reassembly: descriptor register and the readout behind it
+  desc    : descriptor_t;
   astate  : unit_state_t;
-  asn     : sn_t;
-  aparity : boolean;
+  aread   : descriptor_t;
   aleft   : 0..READOUT;
 
   -- network and sender
@@ -112,6 +139,11 @@ begin
   return plus(base, (ROWS - 1) * COLUMNS);
 end;
 
+function is_last(sn : sn_t) : boolean;
+begin
+  return sn % SLOTS >= (ROWS - 1) * COLUMNS;
+end;
+
 function closed(base : sn_t) : boolean;
 begin
   return dist(ptr, last_of(base)) >= 1 & dist(ptr, last_of(base)) < HALF;
@@ -136,20 +168,19 @@ end;
 -- Slot queries, all on the registered state
 -- ============================================================================
 
-function holds(sn : sn_t) : boolean;
+function valid(sn : sn_t) : boolean;
 begin
-  return data[sn % SLOTS].owned & data[sn % SLOTS].tag = sn;
+  return data[sn % SLOTS].state = DATA_VALID & data[sn % SLOTS].tag = sn;
 end;
 
-function holds_unread(sn : sn_t) : boolean;
+function filling(sn : sn_t) : boolean;
 begin
-  return holds(sn) & !data[sn % SLOTS].emitted;
+  return data[sn % SLOTS].state = DATA_FILLING & data[sn % SLOTS].tag = sn;
 end;
 
 function rebuilt(sn : sn_t) : boolean;
 begin
-  return parity[sn % COLUMNS].owned & parity[sn % COLUMNS].rebuilt
-         & parity[sn % COLUMNS].lost = sn;
+  return parity[sn % COLUMNS].state = PARITY_REBUILT & parity[sn % COLUMNS].lost = sn;
 end;
 
 function rebuilding(sn : sn_t) : boolean;
@@ -157,12 +188,30 @@ begin
   return rstate = RUNNING & rlost = sn;
 end;
 
+function issued(sn : sn_t) : boolean;
+begin
+  return ((desc.kind = EMIT_DATA | desc.kind = EMIT_REBUILT) & desc.sn = sn)
+         | (astate = RUNNING & aread.sn = sn);
+end;
+
+function held(sn : sn_t) : boolean;
+begin
+  return qvalid & query.kind = DATA & query.sn = sn;
+end;
+
+function queued(sn : sn_t) : boolean;
+begin
+  return exists i : queue_t do
+           i < qcount & queue[i].packet.kind = DATA & queue[i].packet.sn = sn
+         end;
+end;
+
 function present_count(base : sn_t) : 0..ROWS;
 var n : 0..ROWS;
 begin
   n := 0;
   for r : row_t do
-    if holds(plus(base, r * COLUMNS)) then n := n + 1; endif;
+    if valid(plus(base, r * COLUMNS)) then n := n + 1; endif;
   end;
   return n;
 end;
@@ -172,69 +221,100 @@ var m : sn_t;
 begin
   m := base;
   for r : row_t do
-    if !holds(plus(base, r * COLUMNS)) then m := plus(base, r * COLUMNS); endif;
+    if !valid(plus(base, r * COLUMNS)) then m := plus(base, r * COLUMNS); endif;
   end;
   return m;
 end;
 
-function ingress_has(sn : sn_t) : boolean;
+function column_filling(base : sn_t) : boolean;
 begin
-  return (istate = BODY | istate = WAIT) & packet.kind = DATA & packet.sn = sn;
+  return exists r : row_t do filling(plus(base, r * COLUMNS)) end;
 end;
 
-function recovery_ready(c : column_t) : boolean;
+function all_free() : boolean;
 begin
-  return parity[c].owned & !parity[c].rebuilt
-         & present_count(parity[c].base) = ROWS - 1
-         & dist(missing_of(parity[c].base), ptr) < HALF
-         & !ingress_has(missing_of(parity[c].base));
+  return forall s : slot_t do data[s].state = DATA_FREE end
+         & forall c : column_t do parity[c].state = PARITY_FREE end;
 end;
 
-function any_owned() : boolean;
-begin
-  return exists s : slot_t do data[s].owned end
-         | exists c : column_t do parity[c].owned end;
-end;
-
--- ============================================================================
--- Header decision
--- ============================================================================
-
-function classify(p : packet_t) : action_t;
-var d : sn_t;
+-- Parity present and every other row valid: recovery will start
+function recoverable(sn : sn_t) : boolean;
 var c : column_t;
 begin
-  if !synced then
-    if p.kind = DATA then return LOAD; endif;
-    return DROP_UNSYNCED;
-  endif;
+  c := sn % COLUMNS;
+  return parity[c].state = PARITY_FULL & parity[c].base = base_of(sn)
+         & !valid(sn) & present_count(base_of(sn)) = ROWS - 1;
+end;
 
-  d := dist(p.sn, ptr);
+-- ============================================================================
+-- Query decision
+-- ============================================================================
 
-  -- a packet that recovery is rebuilding counts as a duplicate
+-- A data query held behind the loading packet is decided in that packet's
+-- good commit cycle against its SN (load_now). Tail is true when the end
+-- of a packet 8 or more ahead is seen malformed before a drain begins.
+function classify(p : packet_t; load_now : boolean; tail : boolean) : action_t;
+var d : sn_t;
+var c : column_t;
+var reference : sn_t;
+begin
   if p.kind = DATA then
-    if d < AHEAD & (holds(p.sn) | rebuilt(p.sn) | rebuilding(p.sn)) then
-      return DROP_DUPLICATE;
-    elsif d < WINDOW then
-      if data[p.sn % SLOTS].owned then return HOLD; endif;
-      return WRITE;
-    elsif d < AHEAD then
-      return HOLD;
-    elsif d < HALF then
+    if !loaded & !load_now then
+      if pending then return HOLD; endif;
+      return LOAD;
+    endif;
+    if drain then return HOLD; endif;
+    if load_now then reference := load_sn; else reference := ptr; endif;
+    d := dist(p.sn, reference);
+    if d >= HALF then return DROP_OLD; endif;
+    if d >= AHEAD then
+      if tail then return DROP_MALFORMED; endif;
       return RESYNC;
     endif;
-    return DROP_OLD;
+    if valid(p.sn) | rebuilt(p.sn) | rebuilding(p.sn) then
+      return DROP_DUPLICATE;
+    endif;
+    if d >= WINDOW | data[p.sn % SLOTS].state != DATA_FREE then return HOLD; endif;
+    return WRITE;
   endif;
 
+  -- parity, p.sn is SNBase
   c := p.sn % COLUMNS;
+  if pending then return HOLD; endif;
+  if !loaded then return DROP_UNLOADED; endif;
   if closed(p.sn) then return DROP_CLOSED; endif;
-  if d >= WINDOW & d < AHEAD then return HOLD; endif;
+  d := dist(p.sn, ptr);
   if d >= AHEAD & d < HALF then return DROP_FAR; endif;
-  if parity[c].owned & parity[c].base = p.sn then return DROP_DUPLICATE; endif;
+  if column_filling(p.sn) | parity[c].state = PARITY_FILLING then return HOLD; endif;
   if present_count(p.sn) = ROWS then return DROP_COMPLETE; endif;
-  if parity[c].owned & dist(parity[c].base, p.sn) < HALF then return DROP_NEWER; endif;
-  if parity[c].owned then return HOLD; endif;
+  if parity[c].state != PARITY_FREE & parity[c].base = p.sn then return DROP_DUPLICATE; endif;
+  if parity[c].state != PARITY_FREE & dist(parity[c].base, p.sn) < HALF then return DROP_NEWER; endif;
+  if parity[c].state != PARITY_FREE | d >= WINDOW then return HOLD; endif;
   return WRITE;
+end;
+
+-- ============================================================================
+-- Pointer decision
+-- ============================================================================
+
+function point(header : boolean; header_sn : sn_t; expire : boolean) : point_t;
+begin
+  if drain & all_free() then return POINT_RELOAD; endif;
+  if valid(ptr) then return POINT_DATA; endif;
+  if rebuilt(ptr) then return POINT_REBUILT; endif;
+  if rebuilding(ptr) | filling(ptr) | held(ptr) | recoverable(ptr)
+     | (header & header_sn = ptr) then
+    return POINT_WAIT;
+  endif;
+  if drain then
+    if astate = FREE then return POINT_SKIP; endif;
+    return POINT_WAIT;
+  endif;
+  -- the tunnel runs at a constant rate, so only a sent SN can time out
+  if expire & dist(next_sn, ptr) >= 1 & dist(next_sn, ptr) < HALF then
+    return POINT_SKIP;
+  endif;
+  return POINT_WAIT;
 end;
 
 -- ============================================================================
@@ -250,29 +330,34 @@ procedure rebase();
 var k : sn_t;
 var copy : array [sn_t] of boolean;
 begin
-  if synced then k := ptr - ptr % SLOTS; else k := next_sn - next_sn % SLOTS; endif;
+  if loaded then k := ptr - ptr % SLOTS; else k := next_sn - next_sn % SLOTS; endif;
   if NORMALISE & k != 0 then
-    if synced then ptr := dist(ptr, k); endif;
+    if loaded then ptr := dist(ptr, k); endif;
+    if pending then load_sn := dist(load_sn, k); endif;
     next_sn := dist(next_sn, k);
     for s : slot_t do
-      if data[s].owned then
+      if data[s].state != DATA_FREE then
         data[s].tag := dist(data[s].tag, k);
         data[s].payload := rotate(data[s].payload, k);
       endif;
     end;
     for c : column_t do
-      if parity[c].owned then
+      if parity[c].state != PARITY_FREE then
         parity[c].base := dist(parity[c].base, k);
         parity[c].payload := rotate(parity[c].payload, k);
-        if parity[c].rebuilt then parity[c].lost := dist(parity[c].lost, k); endif;
+        if parity[c].state = PARITY_REBUILT then parity[c].lost := dist(parity[c].lost, k); endif;
       endif;
     end;
-    if istate != IDLE then packet.sn := dist(packet.sn, k); endif;
+    if qvalid then query.sn := dist(query.sn, k); endif;
+    for i : queue_t do
+      if i < qcount then queue[i].packet.sn := dist(queue[i].packet.sn, k); endif;
+    end;
     if rstate = RUNNING then
       rlost := dist(rlost, k);
       racc := rotate(racc, k);
     endif;
-    if astate = RUNNING then asn := dist(asn, k); endif;
+    if desc.kind != EMIT_NONE then desc.sn := dist(desc.sn, k); endif;
+    if astate = RUNNING then aread.sn := dist(aread.sn, k); endif;
     for b : bag_t do
       if bag[b].used then bag[b].packet.sn := dist(bag[b].packet.sn, k); endif;
     end;
@@ -285,167 +370,217 @@ end;
 -- Slot updates
 -- ============================================================================
 
-procedure release_closed();
+procedure free_data(s : slot_t);
 begin
-  for s : slot_t do
-    if data[s].owned then
-      if closed(base_of(data[s].tag)) then
-        assert data[s].emitted "valid packet released before it was read";
-        undefine data[s];
-        data[s].owned := false;
-      endif;
-    endif;
+  undefine data[s];
+  data[s].state := DATA_FREE;
+end;
+
+procedure free_parity(c : column_t);
+begin
+  undefine parity[c];
+  parity[c].state := PARITY_FREE;
+end;
+
+procedure push(p : packet_t; load : boolean);
+begin
+  assert qcount < QUEUE "write queue overflow";
+  queue[qcount].packet := p;
+  queue[qcount].load := load;
+  qcount := qcount + 1;
+end;
+
+procedure pop();
+begin
+  for i : queue_t do
+    if i + 1 < qcount then queue[i] := queue[i + 1]; endif;
   end;
-  for c : column_t do
-    if parity[c].owned then
-      if closed(parity[c].base) then
-        assert !parity[c].rebuilt "rebuilt packet released before it was read";
-        undefine parity[c];
-        parity[c].owned := false;
-      endif;
-    endif;
-  end;
+  undefine queue[qcount - 1];
+  qcount := qcount - 1;
 end;
 
-procedure advance();
+procedure query_done();
 begin
-  ptr := plus(ptr, 1);
-  release_closed();
-end;
-
-procedure skip();
-begin
-  assert !owed[ptr] "admitted packet skipped";
-  assert !ingress_has(ptr) "pointer skipped a packet the ingress holds";
-  assert !rebuilding(ptr) "pointer skipped a packet being rebuilt";
-  cover "lost packet skipped" true;
-  advance();
-end;
-
-procedure write_data(sn : sn_t);
-begin
-  assert !data[sn % SLOTS].owned "data slot overwritten while owned";
-  data[sn % SLOTS].owned := true;
-  data[sn % SLOTS].tag := sn;
-  data[sn % SLOTS].emitted := false;
-  data[sn % SLOTS].payload := onehot(sn);
-end;
-
-procedure write_parity(base : sn_t);
-begin
-  assert !parity[base % COLUMNS].owned "parity slot overwritten while owned";
-  parity[base % COLUMNS].owned := true;
-  parity[base % COLUMNS].base := base;
-  parity[base % COLUMNS].rebuilt := false;
-  undefine parity[base % COLUMNS].lost;
-  parity[base % COLUMNS].payload := column_payload(base);
-end;
-
-procedure ingress_done();
-begin
-  istate := IDLE;
-  undefine packet;
-  undefine left;
+  qvalid := false;
+  qheld := false;
+  qowner := false;
+  undefine query;
 end;
 
 -- ============================================================================
--- One core_clk cycle
+-- One decision cycle
 -- ============================================================================
 
--- Decisions are taken on the registered state first, then applied in the
--- priority order of the slot table write port: reassembly and the pointer,
--- then recovery, then ingress.
-procedure clock(arrive : boolean; p : packet_t; long : boolean; expire : boolean);
-var header   : action_t;
-var retry    : action_t;
-var emit_now : boolean;
-var start_a  : boolean;
-var skip_now : boolean;
-var start_r  : boolean;
-var column   : column_t;
-var tlast    : boolean;
+-- Every decision is taken on the registered state first. The pointer step
+-- is applied ahead of the commit, because a parity commit is judged closed
+-- on the pointer after that cycle's step.
+procedure clock(arrive : boolean; p : packet_t; op : op_t; column : column_t;
+                tlast : tlast_t; stall : boolean; expire : boolean);
+var header     : boolean;
+var header_sn  : sn_t;
+var query_now  : boolean;
+var commit     : boolean;
+var good       : boolean;
+var load_now   : boolean;
+var verdict    : action_t;
+var result     : point_t;
+var start_r    : boolean;
+var missing    : sn_t;
+var head       : entry_t;
+var c          : column_t;
+var take       : boolean;
 begin
-  -- The skip and recovery compare against the header word of this cycle as
-  -- well as the held packet, because the header decision lands at the same
-  -- edge as theirs.
-  emit_now := astate = RUNNING & aleft = 1;
-  start_a := astate = FREE & synced & (holds_unread(ptr) | rebuilt(ptr));
-  skip_now := astate = FREE & synced & rstate = FREE
-              & !holds_unread(ptr) & !rebuilt(ptr) & !ingress_has(ptr)
-              & !(arrive & p.kind = DATA & p.sn = ptr)
-              & !(recovery_ready(ptr % COLUMNS) & missing_of(parity[ptr % COLUMNS].base) = ptr)
-              & (istate = DRAIN | (expire & dist(next_sn, ptr) >= 1 & dist(next_sn, ptr) < HALF));
-
-  -- recovery decision
-  start_r := false;
-  column := 0;
-  if rstate = FREE & synced then
-    for c : column_t do
-      if recovery_ready(c) & !start_r
-         & !(arrive & p.kind = DATA & p.sn = missing_of(parity[c].base)) then
-        start_r := true;
-        column := c;
-      endif;
-    end;
-  endif;
-
-  -- ingress decisions
-  tlast := istate = BODY & left = 0;
+  -- A data header passed to the slot table this cycle is seen by the
+  -- pointer and check decisions of the same cycle.
+  header := false;
+  header_sn := 0;
   if arrive then
-    assert istate = IDLE "packet taken while the ingress is busy";
-    header := classify(p);
-    if p.kind = DATA & synced & dist(p.sn, ptr) < AHEAD & !owed[p.sn] & !rebuilding(p.sn) then
-      assert header = WRITE | header = HOLD "admitted data packet dropped";
-    endif;
+    header := p.kind = DATA;
+    header_sn := p.sn;
   endif;
-  if istate = WAIT then
-    retry := classify(packet);
-    if packet.kind = DATA then
-      assert retry = WRITE | retry = HOLD "held data packet in unexpected state";
-    else
-      assert retry = WRITE | retry = HOLD "held parity packet in unexpected state";
+  query_now := op = OP_QUERY | op = OP_QUERY_TAIL;
+  commit := tlast != NO_TLAST;
+  good := tlast = TLAST_GOOD;
+  load_now := good & qcount > 0;
+  if load_now then load_now := queue[0].load; endif;
+  take := astate = FREE & desc.kind != EMIT_NONE & !stall;
+
+  -- decisions on the registered state
+  if query_now then
+    verdict := classify(query, load_now, op = OP_QUERY_TAIL);
+    if query.kind = DATA & (loaded | load_now) & !owed[query.sn] & !rebuilding(query.sn) then
+      if load_now then
+        if dist(query.sn, load_sn) < AHEAD then
+          assert verdict = WRITE | verdict = HOLD "admitted data packet dropped";
+        endif;
+      elsif dist(query.sn, ptr) < AHEAD then
+        assert verdict = WRITE | verdict = HOLD "admitted data packet dropped";
+      endif;
+    endif;
+    if qowner then
+      assert verdict = WRITE | verdict = HOLD
+             | (verdict = DROP_DUPLICATE & valid(query.sn))
+             "held data packet in unexpected state";
+    endif;
+    if qheld & query.kind = PARITY then
+      assert verdict != RESYNC & verdict != LOAD "held parity packet in unexpected state";
     endif;
   endif;
 
-  -- reassembly and pointer
-  if emit_now then
-    if aparity then
-      assert parity[asn % COLUMNS].payload = onehot(asn) "rebuilt packet changed during readout";
-      undefine parity[asn % COLUMNS];
-      parity[asn % COLUMNS].owned := false;
-      cover "rebuilt packet emitted" true;
-    else
-      assert holds(asn) "data slot changed during readout";
-      assert data[asn % SLOTS].payload = onehot(asn) "emitted data differs from the packet sent";
-      data[asn % SLOTS].emitted := true;
-    endif;
-    assert asn = ptr "emission out of order";
-    owed[asn] := false;
-    astate := FREE;
-    undefine asn;
-    undefine aparity;
-    undefine aleft;
-    advance();
-  elsif astate = RUNNING then
-    aleft := aleft - 1;
-  elsif start_a then
-    astate := RUNNING;
-    asn := ptr;
-    aparity := rebuilt(ptr);
-    aleft := READOUT - 1;
-  elsif skip_now then
-    skip();
+  if op = OP_POINTER then
+    result := point(header, header_sn, expire);
   endif;
 
-  -- recovery reads one covered slot a cycle, then writes the parity slot
+  start_r := false;
+  if op = OP_CHECK then
+    missing := missing_of(parity[column].base);
+    start_r := parity[column].state = PARITY_FULL
+               & present_count(parity[column].base) = ROWS - 1
+               & !filling(missing) & dist(missing, ptr) < HALF
+               & !held(missing) & !(header & header_sn = missing);
+  endif;
+
+  -- reassembly readout, held by bb_tready
+  if astate = RUNNING & !stall then
+    if aleft = 1 then
+      if aread.kind = EMIT_REBUILT then
+        c := aread.sn % COLUMNS;
+        assert rebuilt(aread.sn) "rebuilt slot changed during readout";
+        assert parity[c].payload = onehot(aread.sn) "rebuilt packet differs from the lost one";
+        cover "rebuilt packet emitted" true;
+        free_parity(c);
+      else
+        assert valid(aread.sn) "data slot changed during readout";
+        assert data[aread.sn % SLOTS].payload = onehot(aread.sn) "emitted data differs from the packet sent";
+        if aread.close then free_data(aread.sn % SLOTS); endif;
+      endif;
+      owed[aread.sn] := false;
+      astate := FREE;
+      undefine aread;
+      undefine aleft;
+    else
+      aleft := aleft - 1;
+    endif;
+  endif;
+  if stall & astate = RUNNING then
+    cover "readout held by bb_tready" true;
+  endif;
+
+  -- A lost marker needs no read, so it is finished when taken.
+  if take then
+    if desc.kind != EMIT_LOST then
+      astate := RUNNING;
+      aread := desc;
+      aleft := READOUT;
+    endif;
+    desc.kind := EMIT_NONE;
+    undefine desc.sn;
+    undefine desc.close;
+  endif;
+
+  -- pointer, a descriptor a step
+  if op = OP_POINTER then
+    switch result
+    case POINT_RELOAD:
+      for n : sn_t do
+        assert !owed[n] "admitted packet lost at resync";
+      end;
+      assert astate = FREE | take "readout running at the end of a drain";
+      cover "drain ended" true;
+      desc.kind := EMIT_LOST;
+      desc.sn := ptr;
+      desc.close := false;
+      loaded := false;
+      drain := false;
+      undefine ptr;
+    case POINT_DATA, POINT_REBUILT, POINT_SKIP:
+      c := ptr % COLUMNS;
+      if result = POINT_DATA then
+        desc.kind := EMIT_DATA;
+      elsif result = POINT_REBUILT then
+        desc.kind := EMIT_REBUILT;
+      else
+        assert !owed[ptr] "admitted packet skipped";
+        assert !held(ptr) & !(header & header_sn = ptr) "pointer skipped a packet the ingress holds";
+        assert !rebuilding(ptr) "pointer skipped a packet being rebuilt";
+        cover "lost packet skipped" true;
+        if drain then cover "lost packet skipped by a drain" true; endif;
+        desc.kind := EMIT_LOST;
+      endif;
+      desc.sn := ptr;
+      desc.close := is_last(ptr) & result = POINT_DATA;
+
+      -- The column closes behind its last row. Earlier rows have been read
+      -- out already, so their slots are freed at once.
+      if is_last(ptr) then
+        for r : 0..ROWS-2 do
+          if valid(plus(base_of(ptr), r * COLUMNS)) then
+            assert !(astate = RUNNING & aread.sn = plus(base_of(ptr), r * COLUMNS))
+                   "slot freed during its readout";
+            free_data(plus(base_of(ptr), r * COLUMNS) % SLOTS);
+          endif;
+        end;
+        if (parity[c].state = PARITY_FULL | parity[c].state = PARITY_REBUILT)
+           & parity[c].base = base_of(ptr) & result != POINT_REBUILT then
+          assert parity[c].state = PARITY_FULL "rebuilt packet released before it was read";
+          free_parity(c);
+        endif;
+      endif;
+      ptr := plus(ptr, 1);
+    else
+    endswitch;
+  endif;
+
+  -- recovery reads one covered slot a cycle, then fills the parity slot
   if rstate = RUNNING then
-    if holds(plus(parity[rcolumn].base, rrow * COLUMNS)) then
+    if plus(parity[rcolumn].base, rrow * COLUMNS) != rlost then
+      assert valid(plus(parity[rcolumn].base, rrow * COLUMNS)) "covered slot changed during recovery";
       racc := racc ^ data[plus(parity[rcolumn].base, rrow * COLUMNS) % SLOTS].payload;
     endif;
     if rrow = ROWS - 1 then
       assert racc = onehot(rlost) "rebuilt packet differs from the lost one";
-      assert parity[rcolumn].owned & !parity[rcolumn].rebuilt "parity slot changed during recovery";
-      parity[rcolumn].rebuilt := true;
+      assert parity[rcolumn].state = PARITY_RECOVERING "parity slot changed during recovery";
+      parity[rcolumn].state := PARITY_REBUILT;
       parity[rcolumn].lost := rlost;
       parity[rcolumn].payload := racc;
       owed[rlost] := true;
@@ -462,77 +597,132 @@ begin
     rstate := RUNNING;
     rcolumn := column;
     rrow := 0;
-    rlost := missing_of(parity[column].base);
+    rlost := missing;
     racc := parity[column].payload;
+    parity[column].state := PARITY_RECOVERING;
+    if drain then cover "recovery during a drain" true; endif;
   endif;
 
-  -- ingress, header word or held packet
-  -- A parity packet whose column closes while it is written, even in its
-  -- tun_tlast cycle, is dropped, so its close check uses the next pointer.
-  if istate = BODY then
-    if tlast then
-      if packet.kind = DATA then
-        write_data(packet.sn);
-      elsif closed(packet.sn) then
-        cover "parity dropped at tun_tlast" true;
+  -- commit at tun_tlast, beside the operation
+  if commit then
+    head := queue[0];
+    pop();
+    if head.packet.kind = DATA then
+      assert filling(head.packet.sn) "committed data slot not filling";
+      if good then
+        data[head.packet.sn % SLOTS].state := DATA_VALID;
+        data[head.packet.sn % SLOTS].payload := onehot(head.packet.sn);
+        if head.load then
+          cover "pointer loaded" true;
+          loaded := true;
+          ptr := load_sn;
+          pending := false;
+          undefine load_sn;
+            endif;
       else
-        write_parity(packet.sn);
+        cover "malformed data packet freed at tun_tlast" true;
+        if head.load then cover "malformed loading packet" true; endif;
+        free_data(head.packet.sn % SLOTS);
+        owed[head.packet.sn] := false;
+        if loaded & qheld & held(head.packet.sn) then
+          owed[head.packet.sn] := true;
+          qowner := true;
+        endif;
+        if head.load then
+          pending := false;
+          undefine load_sn;
+        endif;
       endif;
-      ingress_done();
     else
-      left := left - 1;
-    endif;
-  elsif istate = WAIT then
-    switch retry
-    case WRITE:
-      cover "held packet written" true;
-      istate := BODY;
-      left := 0;
-    case HOLD:
-    else
-      ingress_done();
-    endswitch;
-  elsif istate = DRAIN then
-    if !any_owned() & astate = FREE & rstate = FREE then
-      for n : sn_t do
-        assert !owed[n] "admitted packet lost at resync";
-      end;
-      ptr := packet.sn;
-      owed[packet.sn] := true;
-      istate := BODY;
-      left := 0;
+      c := head.packet.sn % COLUMNS;
+      assert parity[c].state = PARITY_FILLING & parity[c].base = head.packet.sn
+             "committed parity slot not filling";
+      if !good then
+        free_parity(c);
+      elsif loaded & closed(head.packet.sn) then
+        cover "parity dropped at tun_tlast" true;
+        free_parity(c);
+      else
+        parity[c].state := PARITY_FULL;
+      endif;
     endif;
   endif;
 
-  if arrive then
-    cover "data held in the ahead band" p.kind = DATA & header = HOLD & dist(p.sn, ptr) >= WINDOW;
-    cover "data held behind an owned slot" p.kind = DATA & header = HOLD & dist(p.sn, ptr) < WINDOW;
-    cover "parity held" p.kind = PARITY & header = HOLD;
-    cover "late parity of a reused column dropped" header = DROP_CLOSED & holds(plus(p.sn, SLOTS));
-    cover "duplicate of a packet being rebuilt dropped" header = DROP_DUPLICATE & rebuilding(p.sn);
-    cover "resync" header = RESYNC;
-    packet := p;
-    switch header
-    case WRITE, LOAD:
-      if header = LOAD then
-        synced := true;
-        ptr := p.sn;
+  -- query verdict
+  if query_now then
+    cover "data held in the ahead band" query.kind = DATA & verdict = HOLD & loaded
+      & dist(query.sn, ptr) >= WINDOW & dist(query.sn, ptr) < AHEAD;
+    cover "data held behind an owned slot" query.kind = DATA & verdict = HOLD & loaded
+      & dist(query.sn, ptr) < WINDOW;
+    cover "data held behind the loading packet" query.kind = DATA & verdict = HOLD & pending;
+    cover "held query decided at the load" load_now & verdict != HOLD;
+    cover "parity held" query.kind = PARITY & verdict = HOLD;
+    cover "parity held behind a row being written" query.kind = PARITY & verdict = HOLD
+      & column_filling(query.sn);
+    cover "late parity of a reused column dropped" verdict = DROP_CLOSED
+      & valid(plus(query.sn, SLOTS));
+    cover "parity of a complete column dropped" verdict = DROP_COMPLETE;
+    cover "parity dropped while unloaded" verdict = DROP_UNLOADED;
+    cover "duplicate of a packet being rebuilt dropped" verdict = DROP_DUPLICATE
+      & rebuilding(query.sn);
+    cover "resync" verdict = RESYNC;
+    cover "malformed packet ahead dropped" verdict = DROP_MALFORMED;
+    cover "held packet written" qheld & verdict = WRITE;
+
+    -- Parity never waits behind a slot that no packet ahead is writing,
+    -- and is never stored for a column whose rows are all valid.
+    if query.kind = PARITY & verdict = WRITE then
+      assert present_count(query.sn) < ROWS "parity of a complete column stored";
+      assert forall r : row_t do !queued(plus(query.sn, r * COLUMNS)) end
+        "parity decided ahead of a row being written";
+    endif;
+
+    switch verdict
+    case WRITE:
+      if query.kind = DATA then
+        owed[query.sn] := true;
+        data[query.sn % SLOTS].state := DATA_FILLING;
+        data[query.sn % SLOTS].tag := query.sn;
+        data[query.sn % SLOTS].payload := onehot(query.sn);
+      else
+        c := query.sn % COLUMNS;
+        parity[c].state := PARITY_FILLING;
+        parity[c].base := query.sn;
+        undefine parity[c].lost;
+        parity[c].payload := column_payload(query.sn);
       endif;
-      if p.kind = DATA then owed[p.sn] := true; endif;
-      istate := BODY;
-      if long then left := 1; else left := 0; endif;
-      if p.kind = PARITY then left := 1; endif;
+      push(query, false);
+      query_done();
+    case LOAD:
+      if qheld then cover "held packet loads the pointer" true; endif;
+      owed[query.sn] := true;
+      pending := true;
+      load_sn := query.sn;
+      data[query.sn % SLOTS].state := DATA_FILLING;
+      data[query.sn % SLOTS].tag := query.sn;
+      data[query.sn % SLOTS].payload := onehot(query.sn);
+      push(query, true);
+      query_done();
     case HOLD:
-      if p.kind = DATA then owed[p.sn] := true; endif;
-      istate := WAIT;
+      if query.kind = DATA & loaded & !drain & !owed[query.sn] then
+        owed[query.sn] := true;
+        qowner := true;
+      endif;
+      qheld := true;
     case RESYNC:
-      istate := DRAIN;
-    case DROP_OLD, DROP_DUPLICATE, DROP_CLOSED, DROP_COMPLETE,
-         DROP_FAR, DROP_NEWER, DROP_UNSYNCED:
-      undefine packet;
+      drain := true;
+      qheld := true;
     else
-      error "unexpected arrival";
+      query_done();
     endswitch;
+  endif;
+
+  -- a new header word enters the query register
+  if arrive then
+    qvalid := true;
+    qheld := false;
+    qowner := false;
+    query := p;
   endif;
 
   rebase();
@@ -545,29 +735,34 @@ end;
 startstate "reset"
 begin
   for s : slot_t do
-    undefine data[s];
-    data[s].owned := false;
+    free_data(s);
   end;
   for c : column_t do
-    undefine parity[c];
-    parity[c].owned := false;
+    free_parity(c);
   end;
   for n : sn_t do
     owed[n] := false;
   end;
-  synced := false;
+  loaded := false;
   undefine ptr;
-  istate := IDLE;
-  undefine packet;
-  undefine left;
+  drain := false;
+  pending := false;
+  undefine load_sn;
+  qvalid := false;
+  qheld := false;
+  qowner := false;
+  undefine query;
+  undefine queue;
+  qcount := 0;
   rstate := FREE;
   undefine rcolumn;
   undefine rrow;
   undefine rlost;
   undefine racc;
+  undefine desc;
+  desc.kind := EMIT_NONE;
   astate := FREE;
-  undefine asn;
-  undefine aparity;
+  undefine aread;
   undefine aleft;
   for b : bag_t do
     undefine bag[b];
@@ -582,15 +777,19 @@ end;
 -- ============================================================================
 
 ruleset b : bag_t do
+  -- While the pointer is unloaded, the packet that will load it stands in
+  -- for the pointer.
   rule "send data"
-    !due & !bag[b].used & (!synced | dist(next_sn, ptr) <= AHEAD + 1)
-    & forall i : bag_t do bag[i].used -> dist(next_sn, bag[i].packet.sn) <= AHEAD end
+    !due & !bag[b].used & (!loaded | dist(next_sn, ptr) <= AHEAD + 1)
+    & (loaded | !pending | dist(next_sn, load_sn) <= AHEAD + 1)
+    & (loaded | pending | !qvalid | query.kind = PARITY | dist(next_sn, query.sn) <= AHEAD + 1)
+    & forall i : bag_t do bag[i].used -> dist(next_sn, bag[i].packet.sn) <= DELAY end
   ==>
   begin
     bag[b].used := true;
     bag[b].packet.kind := DATA;
     bag[b].packet.sn := next_sn;
-    if next_sn % SLOTS >= (ROWS - 1) * COLUMNS then
+    if is_last(next_sn) then
       due := true;
     endif;
     next_sn := plus(next_sn, 1);
@@ -617,39 +816,67 @@ ruleset b : bag_t do
 end;
 
 -- ============================================================================
--- Clock
+-- Decision cycle
 -- ============================================================================
 
--- A cycle takes at most one header word. The packet length (one or two
--- words after the header) and the end of the column wait are free choices.
-ruleset b : bag_t; long : boolean; expire : boolean do
+-- Free choices of a cycle: the header word taken (from the network, as a
+-- copy, or none), the operation selected, the tun_tlast of the oldest
+-- packet being written, good or malformed, bb_tready low and the column
+-- wait running out. OP_QUERY_TAIL is a query for a packet 8 or more ahead
+-- whose malformed end is already in the input buffer.
+function far(sn : sn_t; reference : sn_t) : boolean;
+begin
+  return dist(sn, reference) >= AHEAD & dist(sn, reference) < HALF;
+end;
+
+function enabled(op : op_t; column : column_t; tlast : tlast_t;
+                 stall : boolean; expire : boolean) : boolean;
+begin
+  return (!(op = OP_QUERY | op = OP_QUERY_TAIL) | (qvalid & (qcount < QUEUE | tlast != NO_TLAST)))
+         & (op != OP_QUERY_TAIL
+            | (query.kind = DATA & !drain
+               & ((loaded & far(query.sn, ptr))
+                  | (tlast = TLAST_GOOD & qcount > 0 & queue[0].load
+                  & far(query.sn, load_sn)))))
+         & (op != OP_POINTER | (loaded & desc.kind = EMIT_NONE & astate = FREE))
+         & (op != OP_CHECK | (rstate = FREE & parity[column].state = PARITY_FULL))
+         & (op = OP_CHECK | column = 0)
+         & (tlast = NO_TLAST | qcount > 0)
+         & (tlast != NO_TLAST | qcount = 0 | qvalid)
+         & (!stall | astate = RUNNING | desc.kind != EMIT_NONE)
+         & (!expire | op = OP_POINTER);
+end;
+
+ruleset b : bag_t; op : op_t; column : column_t; tlast : tlast_t;
+        stall : boolean; expire : boolean do
   rule "cycle, packet arrives"
-    bag[b].used & istate = IDLE
+    bag[b].used & !qvalid & enabled(op, column, tlast, stall, expire)
   ==>
   var p : packet_t;
   begin
     p := bag[b].packet;
     undefine bag[b];
     bag[b].used := false;
-    clock(true, p, long, expire);
+    clock(true, p, op, column, tlast, stall, expire);
   end;
 
-  rule "cycle, duplicate arrives"
-    bag[b].used & istate = IDLE
+  rule "cycle, copy arrives"
+    bag[b].used & !qvalid & enabled(op, column, tlast, stall, expire)
   ==>
   begin
-    clock(true, bag[b].packet, long, expire);
+    clock(true, bag[b].packet, op, column, tlast, stall, expire);
   end;
 end;
 
-ruleset expire : boolean do
+ruleset op : op_t; column : column_t; tlast : tlast_t;
+        stall : boolean; expire : boolean do
   rule "cycle"
-    true
+    enabled(op, column, tlast, stall, expire)
   ==>
   var none : packet_t;
   begin
     undefine none;
-    clock(false, none, false, expire);
+    clock(false, none, op, column, tlast, stall, expire);
   end;
 end;
 
@@ -659,45 +886,56 @@ end;
 
 invariant "data slot holds one live packet"
   forall s : slot_t do
-    data[s].owned ->
+    (data[s].state != DATA_FREE ->
       (data[s].tag % SLOTS = s
-       & !closed(base_of(data[s].tag))
        & data[s].payload = onehot(data[s].tag)
-       & (data[s].emitted -> dist(data[s].tag, ptr) >= HALF)
-       & (!data[s].emitted -> dist(data[s].tag, ptr) < WINDOW))
+       & (data[s].state = DATA_FILLING -> queued(data[s].tag))))
+    & ((loaded & data[s].state = DATA_FILLING) -> dist(data[s].tag, ptr) < WINDOW)
+    & (!loaded -> (data[s].state = DATA_FREE
+                   | (pending & data[s].state = DATA_FILLING & data[s].tag = load_sn)))
+    & ((loaded & data[s].state = DATA_VALID) ->
+        (dist(data[s].tag, ptr) < WINDOW
+         | (!closed(base_of(data[s].tag)) & dist(data[s].tag, ptr) >= HALF)
+         | issued(data[s].tag)))
   end;
 
 invariant "parity slot holds one live column"
   forall c : column_t do
-    parity[c].owned ->
+    parity[c].state != PARITY_FREE ->
       (parity[c].base % COLUMNS = c
        & parity[c].base % SLOTS < COLUMNS
-       & !closed(parity[c].base)
-       & (parity[c].rebuilt -> (dist(parity[c].lost, ptr) < AHEAD
-                                & !holds(parity[c].lost))))
-  end;
-
-invariant "owed packets are never behind the pointer"
-  forall n : sn_t do
-    owed[n] -> (synced & dist(n, ptr) < AHEAD)
+       & loaded
+       & (parity[c].state != PARITY_FILLING -> !closed(parity[c].base)
+          | (parity[c].state = PARITY_REBUILT & issued(parity[c].lost)))
+       & (parity[c].state = PARITY_REBUILT ->
+            (base_of(parity[c].lost) = parity[c].base
+             & !valid(parity[c].lost) & !filling(parity[c].lost)
+             & (dist(parity[c].lost, ptr) < AHEAD | issued(parity[c].lost)))))
   end;
 
 invariant "owed packet is stored, rebuilt, held or in readout"
   forall n : sn_t do
-    owed[n] -> (holds_unread(n) | rebuilt(n) | ingress_has(n)
-                | (istate = DRAIN & packet.sn = n)
-                | (astate = RUNNING & asn = n))
+    owed[n] ->
+      (issued(n)
+       | (loaded & dist(n, ptr) < AHEAD
+          & (valid(n) | filling(n) | rebuilt(n) | (qowner & held(n))))
+       | (!loaded & pending & n = load_sn & filling(n)))
   end;
 
 invariant "one copy of each packet"
   forall n : sn_t do
-    !(holds_unread(n) & (rebuilt(n) | rebuilding(n)))
-    & !(ingress_has(n) & (rebuilt(n) | rebuilding(n) | holds_unread(n)))
+    !((valid(n) | filling(n)) & (rebuilt(n) | rebuilding(n)))
+    & !(held(n) & qowner & (valid(n) | filling(n) | rebuilt(n) | rebuilding(n)))
+  end;
+
+invariant "write queue in order"
+  forall i : queue_t do
+    i < qcount -> (queue[i].load -> (i = 0 & pending & queue[i].packet.sn = load_sn))
   end;
 
 liveness "ingress is not stuck"
-  istate = IDLE;
+  !qvalid & qcount = 0;
 
 liveness "slots drain"
-  forall s : slot_t do !data[s].owned end
-  & forall c : column_t do !parity[c].owned end;
+  forall s : slot_t do data[s].state = DATA_FREE end
+  & forall c : column_t do parity[c].state = PARITY_FREE end;
