@@ -12,15 +12,25 @@ Design
 The tunnel slot protocol of the specification (section "Tunnel") is
 model-checked in Murphi with Rumur. Two models share one scaled slot table and
 one set of properties. The message model (``model/murphi/tunnel_messages.m``)
-treats every packet as one atomic event and lets the network reorder, lose and
-duplicate packets freely. The pipeline model
-(``model/murphi/ingress_pipeline.m``) fires one rule per ``core_clk`` cycle, in
-which ingress, recovery and reassembly all decide on the registered slot
-state and their updates land together at the clock edge. It shows which
-comparisons must see an update of the same cycle.
+treats every packet as one atomic event and lets the network reorder, lose,
+duplicate and corrupt packets freely. The pipeline model
+(``model/murphi/ingress_pipeline.m``) fires one rule per decision cycle of the
+slot table. In each cycle one operation is selected (a query, a pointer step
+or a column check), and the commit at ``tun_tlast``, the readout of a
+descriptor and the recovery are applied beside it. Every decision reads the
+registered state, and all updates land together at the end of the cycle.
+
+The pipeline model keeps the slot states of the RTL. A data slot is free,
+filling from its query to its commit, or valid, and a parity slot is free,
+filling, full, recovering or rebuilt. A data header passes to a query
+register, and a packet given a write verdict waits in the write stage until
+its ``tun_tlast``, which is good or malformed. The next header can be decided
+in the cycle in which the packet ahead of it commits, before that commit is
+seen. The pointer moves when it issues a descriptor, and reassembly then takes
+the descriptor and reads the slot out.
 
 Both models scale the matrix down to 2 columns by 2 rows, so that the state
-space stays within a few million states. Every band of the admission rules
+space stays within about ten million states. Every band of the admission rules
 keeps its place relative to the matrix, as the table below shows.
 
 =========================== ============== ===============
@@ -55,17 +65,34 @@ at all. Two limits keep the state space finite, and both are listed with the
 cases left out in section 5:
 
 * the sender is never more than 9 SNs ahead of the pointer, which still
-  reaches the resynchronisation band,
-* a queued packet is never more than 8 SNs older than the next SN to be sent.
+  reaches the resynchronisation band, and in the pipeline model, while the
+  pointer is unloaded, never more than 9 ahead of the data packet that will
+  load it,
+* a queued packet is never more than 8 SNs older than the next SN to be sent
+  in the message model, and never more than 5 in the pipeline model.
 
-The column wait is a free choice. It may expire in any cycle, or at any step of
-the message model, in which the pointer stands at a missing SN that has
-already been sent, unless one of the rules in section 4 blocks it. Any value of
-``TUNNEL_WAIT`` is therefore covered, including one shorter than a packet. The
-message model also contains a core reset at any step. The pipeline model takes
-one header word per cycle and ends a data packet 1 or 2 cycles after its header
-and a parity packet 2 cycles after it. Recovery reads one covered slot a
-cycle, and a readout takes 2 cycles.
+Any data packet can also arrive malformed. In the message model it then takes
+the verdict that its header earns and is dropped whole, and a packet 8 or more
+ahead either shows its malformed end before the drain or is drained for and
+dropped after it. A malformed parity packet acts as a loss there. In the
+pipeline model the ``tun_tlast`` of every packet being written, data or
+parity, is good or malformed, and a query for a packet 8 or more ahead may
+find its malformed end already in the input buffer.
+
+The column wait is a free choice. It may expire in any pointer decision, or at
+any step of the message model, in which the pointer stands at a missing SN that
+has already been sent, unless one of the rules in section 4 blocks it. Any
+value of ``TUNNEL_WAIT`` is therefore covered, including one shorter than a
+packet. The message model also contains a core reset at any step.
+
+In the pipeline model a header enters the query register only while it is
+empty. A packet being written reaches its ``tun_tlast`` in the cycle after its
+verdict, or later while the next header waits in the query register. That
+header is decided in the ``tun_tlast`` cycle at the earliest, on the state
+registered before the commit. ``bb_tready`` can hold a descriptor and its
+readout for any number of cycles, and a readout takes one cycle otherwise. The
+pointer issues the next descriptor once the readout has ended. Recovery reads
+one covered slot a cycle.
 
 ==============================================================================
 Properties
@@ -73,8 +100,9 @@ Properties
 
 The properties below hold in both models unless a model is named. A ghost
 array marks every SN that the unit owes to ``bb_``: it is set when a data
-packet is admitted (held or written) or rebuilt, and cleared when the packet is
-emitted.
+packet is admitted (held, written or loading the pointer) or rebuilt, cleared
+when the packet is emitted, and cleared when an admitted packet proves
+malformed at its ``tun_tlast``.
 
 .. list-table::
    :header-rows: 1
@@ -84,28 +112,37 @@ emitted.
      - Check
    * - Slot ownership
      - An owned data slot holds one SN whose slot index matches, whose column
-       is still open, and which lies in the window until it is read. An owned
-       parity slot holds the parity of one open column. A write into an owned
-       slot is an error.
+       is still open, and which lies in the window until it is read. A filling
+       slot belongs to the packet being written. An owned parity slot holds
+       the parity of one open column, and only while ``ptr`` is loaded. A
+       write into an owned slot is an error.
    * - Recovered data
      - A rebuilt payload equals the lost packet, both when recovery finishes
        and when the packet is read out.
    * - Emission order
      - Reassembly emits only the SN at the pointer, and the payload read out
-       must equal that SN. The pointer only steps by one or reloads forward at
-       a resynchronisation, so the emitted SNs rise.
+       must equal that SN. The pointer only steps by one, or is unloaded at
+       the end of a drain and loaded forward by the packet that started it, so
+       the emitted SNs rise.
    * - No admitted packet dropped
-     - An owed SN is never behind the pointer and is always stored, rebuilt,
-       held or in readout. A data packet inside the window or the ahead band
-       is written or held unless it is owed already. A skipped SN is never
-       owed. A resynchronisation leaves nothing owed and no slot owned.
+     - An owed SN is never behind the pointer and is always stored, filling,
+       rebuilt, held or in readout. A data packet inside the window or the
+       ahead band is written or held unless it is owed already. A skipped SN
+       is never owed. A resynchronisation leaves nothing owed and no slot
+       owned.
    * - One copy
-     - An SN is never both valid in a data slot and rebuilt or being rebuilt,
-       and a held packet is never also stored (pipeline model).
+     - An SN is never both valid or filling in a data slot and rebuilt or
+       being rebuilt, and a held packet that owns its SN is never also stored
+       (pipeline model).
    * - Expected arrivals
-     - Every arrival falls into one admission case. A held data packet is
-       only ever written or held again, and the pipeline model also requires
-       this of held parity.
+     - Every arrival falls into one admission case. A held data packet that
+       owns its SN is only ever written or held again, or dropped as a
+       duplicate once a copy ahead of it has become valid. Held parity never
+       loads the pointer or starts a drain.
+   * - Parity behind its rows
+     - Parity is never stored for a column whose rows are all valid, and its
+       verdict is never taken while a data packet of its column is being
+       written (pipeline model).
    * - Every wait ends
      - From every reachable state, a state with the ingress idle and a state
        with every slot free can be reached (Rumur ``liveness``). Deadlock
@@ -113,17 +150,22 @@ emitted.
 
 Each model also carries ``cover`` statements for the cases that the
 properties depend on, among them late parity of a reused column, data held in
-the ahead band and behind an owned slot, parity held and written, duplicates of
-a rebuilt packet, resynchronisation, and the pointer loaded after a reset. The
-run script fails if any of them is never reached, so that a property cannot
-pass because its case has become unreachable.
+the ahead band and behind an owned slot, parity held and written, parity held
+behind a row being written, duplicates of a rebuilt packet, resynchronisation,
+the pointer loaded after a reset and after a drain, and malformed packets that
+load nothing, are freed at ``tun_tlast`` or leave a drain unloaded. The run
+script fails if any of them is never reached, so that a property cannot pass
+because its case has become unreachable.
 
 ==============================================================================
 Decisions
 ==============================================================================
 
-The specification leaves the points below open, or states them only for the
-header word. Each was fixed in the models, and the models fail without it.
+The specification states the points below in its sections Admission,
+Recovery and emission, and Throughput, or leaves them open. Each is built into
+the models. Without decisions 1 to 10 a property above fails. Decisions 11 and
+12 follow the RTL's admission of malformed packets, and the failing case
+given for them is the behaviour they prevent.
 
 .. list-table::
    :header-rows: 1
@@ -134,13 +176,15 @@ header word. Each was fixed in the models, and the models fail without it.
      - Failing case without it
    * - 1
      - The column wait never skips an SN that the ingress holds or is
-       writing, including one whose header word is decoded in the same cycle.
+       writing, including one whose header word passes to the slot table in
+       the same cycle.
      - A held packet is passed by the pointer and written behind it, so it
        is never emitted and its slot is never released.
    * - 2
      - Recovery never starts for an SN that the ingress holds, is writing,
-       or decodes in the same cycle. A data packet whose SN is being rebuilt
-       is dropped as a duplicate, and the running recovery always completes.
+       or passes to the slot table in the same cycle. A data packet whose SN
+       is being rebuilt is dropped as a duplicate, and the running recovery
+       always completes.
      - Two copies of one SN exist, or the rebuilt copy is emitted while the
        ingress still holds the original.
    * - 3
@@ -151,15 +195,19 @@ header word. Each was fixed in the models, and the models fail without it.
    * - 4
      - A resynchronisation drains every owned slot, through the ahead band
        (at most 32 pointer steps in the design). The drain waits for a
-       readout or recovery in progress, and recovery may start during it.
+       readout or recovery in progress, and recovery may start during it. The
+       drain ends with the pointer unloaded, and the packet that started it
+       stays held until then and loads the pointer at its own good
+       ``tun_tlast``.
      - A rebuilt packet in the ahead band is released unread. Without
        recovery during the drain, the drain stops at a rebuildable SN.
    * - 5
-     - Parity is classified in this order: column closed, SNBase in the
-       ahead band (held), SNBase 32 or more ahead (dropped), same SNBase
-       stored, column complete, newer SNBase stored (dropped), older SNBase
-       stored (held), else written. Parity before the first data packet
-       after a reset is dropped.
+     - Parity is classified in this order: pointer being loaded (held),
+       pointer unloaded or column closed (dropped), SNBase 32 or more ahead
+       (dropped), a data row of its column or its own parity slot being
+       written (held), column complete (dropped), same or newer SNBase stored
+       (dropped), older SNBase stored or SNBase in the ahead band (held),
+       else written.
      - Held behind newer parity, old parity stalls the stream until its own
        column closes.
    * - 6
@@ -168,10 +216,13 @@ header word. Each was fixed in the models, and the models fail without it.
      - A close in the parity's ``tun_tlast`` cycle leaves parity of a closed
        column in the slot, which is later XORed with the next matrix.
    * - 7
-     - The slot state written at ``tun_tlast`` is seen by the header decision
-       of the next packet, even when it starts in the next cycle.
+     - A header decision waits for the ``tun_tlast`` of every packet ahead
+       of it that writes a slot it reads. A data query is held while its slot
+       is filling, and a parity query while a data row of its column or its
+       own parity slot is filling.
      - A back-to-back duplicate finds the slot free and writes it a second
-       time.
+       time, and parity right behind its column's last row is stored for a
+       complete column.
    * - 8
      - A parity slot holding a rebuilt packet is released when the readout
        ends, never when it starts.
@@ -186,6 +237,27 @@ header word. Each was fixed in the models, and the models fail without it.
        pointer never skips an SN whose recovery can start or is running.
      - Recovery still reading the slots of a column that has closed and
        been refilled.
+   * - 11
+     - The pointer is loaded at the good ``tun_tlast`` of the first data
+       packet after a reset or a drain. Data queries behind it are held, and
+       the one decided in that commit's cycle is judged against the loading
+       SN. Parity is held while the pointer is being loaded and dropped
+       while it is unloaded. A malformed loading packet leaves it unloaded.
+     - A malformed first packet loads the pointer, and the well-formed
+       packets behind it are dropped as old.
+   * - 12
+     - No verdict of a malformed packet takes effect. A packet 8 or more
+       ahead whose malformed end is seen is dropped without a drain. A drain
+       begun before the end is seen still runs to its end and leaves the
+       pointer unloaded for the next data packet.
+     - A malformed packet starts a drain and loads the pointer from its SN.
+
+The commit and the release of an emitted slot are applied beside the selected
+operation, so every decision of the pipeline model meets a commit or a
+finished readout of the same cycle on the registered state. The column wait
+can only expire in a pointer decision, which is taken only once reassembly
+has taken the previous descriptor, so ``bb_tready`` back-pressure never runs
+the wait out.
 
 ==============================================================================
 Results
@@ -195,16 +267,38 @@ Both models are run by ``model/murphi/run.sh``, which generates each verifier
 with ``rumur --threads 4``, compiles it with ``cc -O2 -mcx16 -lpthread``, runs
 it, prints the state count and every cover count, and exits non-zero on a
 property failure, a cover not reached, a failed generation or compilation, or a
-missing ``rumur``. The results below were measured with Rumur 2025.02.02 on 4
-threads. The wall time of the pipeline model varied from 76 s to 139 s with
-the load of the machine.
+missing ``rumur``. The results below come from a run of both models at commit
+5c9fd7a with Rumur 2025.02.02 on 4 threads (``MURPHI_THREADS=4``), as the
+table below gives them.
 
-================== ============ ============== ========= =======
+================== ============ ============== ========= ==============
 Model              States       Rules fired    Time      Result
-================== ============ ============== ========= =======
-tunnel_messages    1,333,370    6,380,777      46 s      pass
-ingress_pipeline   2,336,204    12,738,948     76-139 s  pass
-================== ============ ============== ========= =======
+================== ============ ============== ========= ==============
+tunnel_messages    2,050,005    9,900,990      74 s      pass
+ingress_pipeline   15,370,633   127,338,477    1,228 s   fail, deadlock
+================== ============ ============== ========= ==============
+
+The message model reaches every cover, among them the malformed packet that
+loads nothing (296 hits), is dropped ahead of a drain (28,551) and leaves a
+drain unloaded (28,551).
+
+The pipeline model found no property violation in the states it explored, but
+stopped at a stuttering deadlock, a fault of the model and not of the RTL. In
+the trace a data header stays undecided in the query register while the
+column wait skips sent SNs, until the pointer has run 17 SNs past it and,
+modulo 32, the header lies 15 ahead of the pointer, in the
+resynchronisation band. The drain and the reload that follow
+leave the sender 17 SNs ahead of the pointer, beyond the 16 SNs that the
+model counts as sent, so neither the sender nor the wait can move. In the RTL
+a new query is decided in the next decision cycle ahead of every other
+operation, so a header never waits while the pointer moves. The model lets
+the operation be chosen freely instead. Its cover counts and liveness
+properties were not checked in this run.
+
+The fix is to select the query whenever the query register holds a header
+not yet decided and the write stage can take it, as the RTL does. This also
+removes the schedules in which a new header waits, so the state count should
+fall.
 
 Every state is shifted by a whole matrix so that the pointer lies in the first
 matrix (``NORMALISE``). The protocol depends only on SN differences, so no
@@ -225,15 +319,23 @@ the design can reach.
   checked only at the scaled size.
 * Lengths, first-header offsets and the length and TS recovery fields, the
   word contents, and inner packet reassembly.
-* Malformed packets, the 8-word input buffer, ``bb_tready`` back-pressure and
-  the bank arbitration. In the pipeline model a packet is at most 3 words
-  and a readout 2 cycles.
-* More than two packets in flight, a network delay of more than 8 SNs, and a
-  sender more than 9 SNs ahead of the pointer, that is an outage that reaches
-  the behind half.
+* The 8-word input buffer, the counters and the bank arbitration. A malformed
+  packet is modelled by its ``tun_tlast`` alone, so the header checks that
+  drop a packet at once are not covered.
+* In the pipeline model, more than one packet in the write stage, a header
+  decided before the ``tun_tlast`` cycle of the packet ahead of it, more than
+  one descriptor outstanding (the RTL allows three), and a write stage that
+  stays busy while no header waits behind it.
+* The length of the column wait. It is a free choice, so the recovery
+  guarantee's bound and the wait standing still under ``bb_tready``
+  back-pressure are shown by the testbench (runs admission and stream), not
+  here.
+* More than two packets in flight, a network delay of more than 8 SNs (5 in
+  the pipeline model), and a sender more than 9 SNs ahead of the pointer, that
+  is an outage that reaches the behind half.
 * A skip of an SN that has not been sent yet, which the specification allows
   once its column can no longer be rebuilt. It can only drop packets as old
   and never an admitted one.
-* A core reset in the pipeline model, and the event counters.
+* A core reset in the pipeline model.
 * Fairness. The liveness properties show that progress is always possible,
   not that every fair run makes it.

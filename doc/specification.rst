@@ -1194,12 +1194,13 @@ Murphi models
 
 Two models cover the tunnel, and both check slot ownership, recovered data,
 emission order and deadlock. The message model covers data and parity arrival
-in any order within the window, loss, duplicates, late parity from a closed
-column, packets 16 to 31 ahead, resynchronisation, recovery and emission, at
-2 by 2 packets and 4 slots. The pipeline model covers the ingress pipeline,
-which reads the slot state at the header word and writes it at ``tun_tlast``,
-against recovery and reassembly changing the same entries in between, one rule
-per clock cycle. The models, their scaling and their results are described in
+in any order within the window, loss, duplicates, malformed data packets, late
+parity from a closed column, packets 16 to 31 ahead, resynchronisation,
+recovery and emission, at 2 by 2 packets and 4 slots. The pipeline model
+covers the ingress pipeline, which decides a header against the slot state
+while the packet ahead of it may still be filling its slot, and commits at a
+good or malformed ``tun_tlast``, against recovery and reassembly changing the
+same entries in between, one rule per decision cycle of the slot table. The models, their scaling and their results are described in
 the Climate-TFE tunnel protocol models document.
 
 Model checks
