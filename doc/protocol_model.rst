@@ -295,10 +295,10 @@ operation, so a header never waits while the pointer moves. The model lets
 the operation be chosen freely instead. Its cover counts and liveness
 properties were not checked in this run.
 
-The fix is to select the query whenever the query register holds a header
-not yet decided and the write stage can take it, as the RTL does. This also
-removes the schedules in which a new header waits, so the state count should
-fall.
+The pipeline model now selects the query whenever the query register holds
+a header not yet decided and the write stage can take it, as the RTL does.
+That version has not been run to the end. A check of 150 s explored about
+2 million states without an error before it was stopped.
 
 Every state is shifted by a whole matrix so that the pointer lies in the first
 matrix (``NORMALISE``). The protocol depends only on SN differences, so no

@@ -823,7 +823,9 @@ end;
 -- copy, or none), the operation selected, the tun_tlast of the oldest
 -- packet being written, good or malformed, bb_tready low and the column
 -- wait running out. OP_QUERY_TAIL is a query for a packet 8 or more ahead
--- whose malformed end is already in the input buffer.
+-- whose malformed end is already in the input buffer. A new header is
+-- decided ahead of every other operation once the write stage can take it,
+-- as in the RTL, or the pointer could run 16 SNs past it.
 function far(sn : sn_t; reference : sn_t) : boolean;
 begin
   return dist(sn, reference) >= AHEAD & dist(sn, reference) < HALF;
@@ -839,6 +841,8 @@ begin
                   | (tlast = TLAST_GOOD & qcount > 0 & queue[0].load
                   & far(query.sn, load_sn)))))
          & (op != OP_POINTER | (loaded & desc.kind = EMIT_NONE & astate = FREE))
+         & (!qvalid | qheld | !(qcount < QUEUE | tlast != NO_TLAST)
+            | op = OP_QUERY | op = OP_QUERY_TAIL)
          & (op != OP_CHECK | (rstate = FREE & parity[column].state = PARITY_FULL))
          & (op = OP_CHECK | column = 0)
          & (tlast = NO_TLAST | qcount > 0)
