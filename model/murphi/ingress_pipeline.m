@@ -18,6 +18,7 @@ const
   QUEUE   : 1;
   DELAY   : 5;
   READOUT : 1;
+  RETRY   : 2;
   NORMALISE : true;
 
 type
@@ -89,6 +90,7 @@ var
   qheld   : boolean;
   qowner  : boolean;
   query   : packet_t;
+  turns   : 0..RETRY;
 
   -- packets being written, committed in order at tun_tlast
   queue   : array [queue_t] of entry_t;
@@ -289,7 +291,9 @@ begin
   if present_count(p.sn) = ROWS then return DROP_COMPLETE; endif;
   if parity[c].state != PARITY_FREE & parity[c].base = p.sn then return DROP_DUPLICATE; endif;
   if parity[c].state != PARITY_FREE & dist(parity[c].base, p.sn) < HALF then return DROP_NEWER; endif;
-  if parity[c].state != PARITY_FREE | d >= WINDOW then return HOLD; endif;
+  -- SNBase behind the pointer with the column still open is written, so
+  -- the row the pointer waits on can be rebuilt
+  if parity[c].state != PARITY_FREE | (d >= WINDOW & d < HALF) then return HOLD; endif;
   return WRITE;
 end;
 
@@ -662,6 +666,8 @@ begin
     cover "late parity of a reused column dropped" verdict = DROP_CLOSED
       & valid(plus(query.sn, SLOTS));
     cover "parity of a complete column dropped" verdict = DROP_COMPLETE;
+    cover "parity written behind the pointer" query.kind = PARITY & verdict = WRITE
+      & dist(query.sn, ptr) >= HALF;
     cover "parity dropped while unloaded" verdict = DROP_UNLOADED;
     cover "duplicate of a packet being rebuilt dropped" verdict = DROP_DUPLICATE
       & rebuilding(query.sn);
@@ -717,12 +723,20 @@ begin
     endswitch;
   endif;
 
+  -- pointer turns since the held query was last decided
+  if query_now then
+    turns := 0;
+  elsif op = OP_POINTER & qheld then
+    turns := turns + 1;
+  endif;
+
   -- a new header word enters the query register
   if arrive then
     qvalid := true;
     qheld := false;
     qowner := false;
     query := p;
+    turns := 0;
   endif;
 
   rebase();
@@ -752,6 +766,7 @@ begin
   qheld := false;
   qowner := false;
   undefine query;
+  turns := 0;
   undefine queue;
   qcount := 0;
   rstate := FREE;
@@ -825,7 +840,10 @@ end;
 -- wait running out. OP_QUERY_TAIL is a query for a packet 8 or more ahead
 -- whose malformed end is already in the input buffer. A new header is
 -- decided ahead of every other operation once the write stage can take it,
--- as in the RTL, or the pointer could run 16 SNs past it.
+-- as in the RTL, or the pointer could run 16 SNs past it. A held query is
+-- retried in every third operation slot of the RTL, so the pointer is
+-- selected at most RETRY times in between, or held parity could fall 16
+-- SNs behind and alias ahead.
 function far(sn : sn_t; reference : sn_t) : boolean;
 begin
   return dist(sn, reference) >= AHEAD & dist(sn, reference) < HALF;
@@ -841,6 +859,7 @@ begin
                   | (tlast = TLAST_GOOD & qcount > 0 & queue[0].load
                   & far(query.sn, load_sn)))))
          & (op != OP_POINTER | (loaded & desc.kind = EMIT_NONE & astate = FREE))
+         & (op != OP_POINTER | !qheld | turns < RETRY)
          & (!qvalid | qheld | !(qcount < QUEUE | tlast != NO_TLAST)
             | op = OP_QUERY | op = OP_QUERY_TAIL)
          & (op != OP_CHECK | (rstate = FREE & parity[column].state = PARITY_FULL))

@@ -203,7 +203,9 @@ begin
   if present_count(p.sn) = ROWS then return DROP_COMPLETE; endif;
   if parity[c].owned & parity[c].base = p.sn then return DROP_DUPLICATE; endif;
   if parity[c].owned & dist(parity[c].base, p.sn) < HALF then return DROP_NEWER; endif;
-  if parity[c].owned | d >= WINDOW then return HOLD; endif;
+  -- SNBase behind the pointer with the column still open is written, so
+  -- the row the pointer waits on can be rebuilt
+  if parity[c].owned | (d >= WINDOW & d < HALF) then return HOLD; endif;
   return WRITE;
 end;
 
@@ -391,6 +393,7 @@ begin
 
   cover "data held in the ahead band" p.kind = DATA & a = HOLD & dist(p.sn, ptr) >= WINDOW;
   cover "data held behind an owned slot" p.kind = DATA & a = HOLD & dist(p.sn, ptr) < WINDOW;
+  cover "parity written behind the pointer" p.kind = PARITY & a = WRITE & dist(p.sn, ptr) >= HALF;
   cover "held data written" retry & p.kind = DATA & a = WRITE & !bad;
   cover "held malformed data dropped" retry & p.kind = DATA & a = WRITE & bad;
   cover "parity held" p.kind = PARITY & a = HOLD;
