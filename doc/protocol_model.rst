@@ -89,10 +89,12 @@ In the pipeline model a header enters the query register only while it is
 empty. A packet being written reaches its ``tun_tlast`` in the cycle after its
 verdict, or later while the next header waits in the query register. That
 header is decided in the ``tun_tlast`` cycle at the earliest, on the state
-registered before the commit. ``bb_tready`` can hold a descriptor and its
-readout for any number of cycles, and a readout takes one cycle otherwise. The
-pointer issues the next descriptor once the readout has ended. Recovery reads
-one covered slot a cycle.
+registered before the commit. A held query is decided again before the
+pointer has been selected a third time, as the RTL retries it in every third
+operation slot. ``bb_tready`` can hold a descriptor and its readout for any
+number of cycles, and a readout takes one cycle otherwise. The pointer issues
+the next descriptor once the readout has ended. Recovery reads one covered
+slot a cycle.
 
 ==============================================================================
 Properties
@@ -207,7 +209,8 @@ given for them is the behaviour they prevent.
        (dropped), a data row of its column or its own parity slot being
        written (held), column complete (dropped), same or newer SNBase stored
        (dropped), older SNBase stored or SNBase in the ahead band (held),
-       else written.
+       else written. An SNBase behind the pointer in a column that is still
+       open is written.
      - Held behind newer parity, old parity stalls the stream until its own
        column closes.
    * - 6
@@ -268,37 +271,48 @@ with ``rumur --threads 4``, compiles it with ``cc -O2 -mcx16 -lpthread``, runs
 it, prints the state count and every cover count, and exits non-zero on a
 property failure, a cover not reached, a failed generation or compilation, or a
 missing ``rumur``. The results below come from a run of both models at commit
-5c9fd7a with Rumur 2025.02.02 on 4 threads (``MURPHI_THREADS=4``), as the
-table below gives them.
+6c01ff5 with Rumur 2025.02.02 on 4 threads (``MURPHI_THREADS=4``) under
+``timeout 3000``. The earlier run at commit 68e5f8d is given beside it.
 
-================== ============ ============== ========= ==============
-Model              States       Rules fired    Time      Result
-================== ============ ============== ========= ==============
-tunnel_messages    2,050,005    9,900,990      74 s      pass
-ingress_pipeline   15,370,633   127,338,477    1,228 s   fail, deadlock
-================== ============ ============== ========= ==============
+================== ======== ============ ========= =========================
+Model              Commit   States       Time      Result
+================== ======== ============ ========= =========================
+tunnel_messages    68e5f8d  2,050,005    73 s      pass
+ingress_pipeline   68e5f8d  34,148,091   2,164 s   fail, deadlock
+tunnel_messages    6c01ff5  2,001,906    64 s      pass
+ingress_pipeline   6c01ff5  44,340,000   2,936 s   not finished, no error
+================== ======== ============ ========= =========================
 
-The message model reaches every cover, among them the malformed packet that
-loads nothing (296 hits), is dropped ahead of a drain (28,551) and leaves a
-drain unloaded (28,551).
+The message model reaches every cover, among them parity written behind the
+pointer (23,472 hits) and the malformed packet that loads nothing (296), is
+dropped ahead of a drain (28,551) and leaves a drain unloaded (28,551).
 
-The pipeline model found no property violation in the states it explored, but
-stopped at a stuttering deadlock, a fault of the model and not of the RTL. In
-the trace a data header stays undecided in the query register while the
-column wait skips sent SNs, until the pointer has run 17 SNs past it and,
-modulo 32, the header lies 15 ahead of the pointer, in the
-resynchronisation band. The drain and the reload that follow
-leave the sender 17 SNs ahead of the pointer, beyond the 16 SNs that the
-model counts as sent, so neither the sender nor the wait can move. In the RTL
-a new query is decided in the next decision cycle ahead of every other
-operation, so a header never waits while the pointer moves. The model lets
-the operation be chosen freely instead. Its cover counts and liveness
-properties were not checked in this run.
+The pipeline model run at 6c01ff5 was stopped by the timeout with about 300
+states left in the queue. Its last progress line reads
+``44340000 states explored in 2910s``. No property failed and no deadlock was
+found in the states explored, but the search did not end, so the cover counts
+and the liveness properties were not checked and the model is not recorded as
+passing.
 
-The pipeline model now selects the query whenever the query register holds
-a header not yet decided and the write stage can take it, as the RTL does.
-That version has not been run to the end. A check of 150 s explored about
-2 million states without an error before it was stopped.
+The run at 68e5f8d stopped at a deadlock of the model, not of the RTL. Parity
+of column 0 (SNBase 0) was decided while the pointer stood on the column's
+last row (SN 2). The model held it, because its parity rule held any SNBase 4
+or more from the pointer, behind it as well as ahead. The column wait then
+skipped SN 2, and the held parity was never decided again while the wait went
+on skipping 27 lost SNs. Modulo 32 its SNBase then lay 3 ahead of the
+pointer, so it was written as parity of a column not yet sent, rebuilt
+an SN the sender had not reached, and left the pointer one SN past the
+sender, where neither the sender nor the wait can move.
+
+Two rules of ``rtl/tfe_tunnel_slots.sv`` rule this out. The parity query
+holds only an SNBase 16 to 31 ahead (``q_distance >= 16 && !q_distance[15]``),
+so parity behind the pointer in an open column is written and the row the
+pointer waits on can still be rebuilt, and parity of a closed column is
+dropped. A held query is retried in every third operation slot of the
+rotation, so the pointer steps at most twice between retries and cannot run
+16 SNs, let alone 65,536, past it. Both models now write parity behind the
+pointer in an open column, and the pipeline model retries a held query
+before the pointer is selected a third time.
 
 Every state is shifted by a whole matrix so that the pointer lies in the first
 matrix (``NORMALISE``). The protocol depends only on SN differences, so no
@@ -326,6 +340,10 @@ the design can reach.
   decided before the ``tun_tlast`` cycle of the packet ahead of it, more than
   one descriptor outstanding (the RTL allows three), and a write stage that
   stays busy while no header waits behind it.
+* In the pipeline model, a pointer that steps while a held query waits for a
+  full write stage. The query is decided only in a ``tun_tlast`` cycle then,
+  so the pointer waits after two selections, where the RTL would retry the
+  query.
 * The length of the column wait. It is a free choice, so the recovery
   guarantee's bound and the wait standing still under ``bb_tready``
   back-pressure are shown by the testbench (runs admission and stream), not
