@@ -272,7 +272,10 @@ it, prints the state count and every cover count, and exits non-zero on a
 property failure, a cover not reached, a failed generation or compilation, or a
 missing ``rumur``. The results below come from a run of both models at commit
 6c01ff5 with Rumur 2025.02.02 on 4 threads (``MURPHI_THREADS=4``) under
-``timeout 3000``. The earlier run at commit 68e5f8d is given beside it.
+``timeout 3000``. The run script's pipeline check was stopped by the timeout
+after 44,340,000 states, so the same verifier binary was run again on its own
+under ``timeout 3000``, and that run is the one given. The earlier run at
+commit 68e5f8d is given beside it.
 
 ================== ======== ============ ========= =========================
 Model              Commit   States       Time      Result
@@ -280,19 +283,33 @@ Model              Commit   States       Time      Result
 tunnel_messages    68e5f8d  2,050,005    73 s      pass
 ingress_pipeline   68e5f8d  34,148,091   2,164 s   fail, deadlock
 tunnel_messages    6c01ff5  2,001,906    64 s      pass
-ingress_pipeline   6c01ff5  44,340,000   2,936 s   not finished, no error
+ingress_pipeline   6c01ff5  46,627,656   2,981 s   fail, 3 covers not hit
 ================== ======== ============ ========= =========================
 
 The message model reaches every cover, among them parity written behind the
 pointer (23,472 hits) and the malformed packet that loads nothing (296), is
 dropped ahead of a drain (28,551) and leaves a drain unloaded (28,551).
 
-The pipeline model run at 6c01ff5 was stopped by the timeout with about 300
-states left in the queue. Its last progress line reads
-``44340000 states explored in 2910s``. No property failed and no deadlock was
-found in the states explored, but the search did not end, so the cover counts
-and the liveness properties were not checked and the model is not recorded as
-passing.
+The pipeline model explored its whole state space (322,679,448 rules fired)
+with no property failure and no deadlock, and reached parity written behind
+the pointer 946,772 times. Rumur still reports ``3 error(s) found``, because
+three covers are never hit, so the model fails. No liveness result is
+printed in this run, and the liveness properties count as unchecked.
+
+* ``data held behind the loading packet`` and ``parity held behind a row
+  being written`` are evaluated after the commit of the same cycle. With one
+  packet in the write stage, a query is decided while it is full only in that
+  packet's ``tun_tlast`` cycle, and by then ``pending`` is cleared and the row
+  is no longer filling, although the verdict itself was taken on the
+  registered state.
+* ``held query decided at the load`` needs a header in the query register
+  while the loading packet is still being written. The model forces a
+  ``tun_tlast`` in the cycle after a verdict unless the query register was
+  already full, and it is empty in the cycle after every write verdict.
+
+All three are limits of the model, not behaviour of the RTL, in which the
+next header enters the query register while the payload ahead of it is still
+being written. They were not fixed in this run.
 
 The run at 68e5f8d stopped at a deadlock of the model, not of the RTL. Parity
 of column 0 (SNBase 0) was decided while the pointer stood on the column's
