@@ -63,6 +63,7 @@ export MACRO_HOLD_UNCERTAINTY := 0.2
 # Register and SRAM clock pins within these windows of the latest sink, in ns
 export CLOCK_PAD_WINDOW       := 0.42
 export CLOCK_PAD_SRAM_WINDOW  := 0.5
+export CLOCK_SPLIT_DISTANCE   := 150
 export FILL_CELLS             := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export DRT_END_ITERATION      := 64
 
@@ -104,7 +105,7 @@ $(STAMPS)/route: $(B)/7_grt.odb FORCE
 $(STAMPS)/repair: $(B)/8_route.odb FORCE
 	@$(STAMP) $@ --files $< flow/route_extract.tcl flow/route_repair.tcl flow/extract.tcl flow/clock_pad.tcl $(PLACE_FILES) $(SDC_FILE) \
 	  $(PLATFORM_DIR)/IHP_rcx_patterns.rules \
-	  --vars $(PLACE_VARS) PLACE_DONT_USE ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN TNS_END_PERCENT \
+	  --vars $(PLACE_VARS) PLACE_DONT_USE ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN TNS_END_PERCENT CLOCK_SPLIT_DISTANCE \
 	  CTS_MIN_LAYER $(ROUTE_VARS) FILL_CELLS DRT_END_ITERATION
 
 $(STAMPS)/gds: $(B)/final.def FORCE

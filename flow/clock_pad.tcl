@@ -185,9 +185,11 @@ proc pad_clock_tree {window sram_window} {
 # A bottom-level tree net that is routed round an SRAM can leave a register
 # clock pin with several times the slew of its neighbours (575 ps at the
 # typical corner in signoff-12, against a limit of 150 ps). On such a net
-# the loads beyond the median distance from the driver get a buffer of
-# their own at their centroid. The limit is taken at the slow corner, where
-# the design's worst clock pin in release 1.0 read about 0.2 ns.
+# the loads far from the driver get a buffer of their own at their
+# centroid. Where every load was far, moving only the farther half left
+# 422 ps at the rest (signoff-13). Such slew is set by the wire, and read
+# 0.490 ns at the slow corner for 422 ps at the typical one, so the slow
+# corner is held to the typical limit of 0.15 ns.
 proc split_slow_clock_nets {limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -220,8 +222,18 @@ proc split_slow_clock_nets {limit} {
       lassign [$iterm getAvgXY] found px py
       lappend loads [list [expr {abs($px - $x) + abs($py - $y)}] $iterm $px $py]
     }
+    # Loads more than CLOCK_SPLIT_DISTANCE from the driver, or failing any,
+    # the farther half
     set loads [lsort -real -index 0 $loads]
-    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    set far {}
+    foreach entry $loads {
+      if {[lindex $entry 0] > $::env(CLOCK_SPLIT_DISTANCE) * $dbu} {
+        lappend far $entry
+      }
+    }
+    if {![llength $far]} {
+      set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    }
     set pins {}
     set sum_x 0.0
     set sum_y 0.0

@@ -115,7 +115,7 @@ global_route -start_incremental
 if {[info exists ::env(CLOCK_PAD)] && $::env(CLOCK_PAD)} {
   source $::env(FLOW_DIR)/clock_pad.tcl
   set tree_edits [pad_clock_tree $::env(CLOCK_PAD_WINDOW) $::env(CLOCK_PAD_SRAM_WINDOW)]
-  incr tree_edits [split_slow_clock_nets 0.21]
+  incr tree_edits [split_slow_clock_nets 0.15]
   if {$tree_edits} {
     read_constraints
     set_propagated_clock [all_clocks]
