@@ -171,6 +171,9 @@ Records:
 * ``31_signoff_twelfth.rst``: ``make signoff`` of the mended RTL, its
   undriven gated subtree roots, the late fifo gate clone and the clock-pin
   slew, and the fixes that followed (signoff-12).
+* ``32_signoff_thirteenth.rst``: the frozen level rebuilt with the mended
+  tree stage, its hold and clock-pin slew misses, the fourth repair round,
+  and the insertion delay that the padding carries (signoff-13, route-13).
 
 ``layout.png`` is written by ``scripts/layout_image.py`` (``make
 layout-image``) from the frozen GDS of run signoff-10.
