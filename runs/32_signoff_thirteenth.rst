@@ -1,5 +1,5 @@
 ##############################################################################
-Runs signoff-13 and route-13: the mended tree stage, and the last repair round
+Runs signoff-13, route-13 and route-13b: tree stage and repair rounds
 ##############################################################################
 
 Run signoff-13 built the frozen level again from signoff-12's placement. A
@@ -86,7 +86,8 @@ and 422 ps at the typical one. Such slew is set by the wire and changes
 little between corners, so a threshold of 0.21 ns at the slow corner was
 too high. The split now moves every load more than 150 um from its driver
 and holds the slow corner to 0.15 ns (b63aec0). A dry run on route-13's
-database splits the three nets over 0.15 ns and moves all their loads.
+database splits the three nets over 0.15 ns and moves all their loads, and
+section 5 gives the result.
 
 Insertion delay and skew. The clock padding sets its target 0.42 ns before
 the latest sink, so each late outlier (a slow net's registers, or the
@@ -97,10 +98,38 @@ cure belongs in the tree stage: a bottom-level driver far from its loads
 must be moved to them, or given a buffer there, before the padding sees
 their arrival. That has not been done.
 
-5. Not done
+5. Two more rounds with the stricter split (route-13b)
+=====================================================
+
+The flow of b63aec0 was then applied to route-13's database as two further
+rounds in a copy of the build: one with padding and the stricter split (3
+nets, every load moved), then one without tree edits. The flow's session
+read +0.255 ns of setup and +0.072 ns of hold. Sign-off for the checks that
+the rounds could change::
+
+    PASS  structure    6 of 6 items passed, 19 s
+    PASS  electrical   19 of 19 items passed, 176 s
+    PASS  slack        39 of 39 items passed, 176 s
+    PASS  power        4 of 4 items passed, 248 s
+    PASS  clocks       16 of 16 items passed, 287 s
+    figures: power_mw=41.225 period_ns=9.645 setup_slack_ns=0.25482 hold_slack_ns=0.07209
+
+Clock-pin slew is 74.5 ps and port skew 0.334 ns. Power is 41.225 mW:
+clock tree 19.079, registers 20.879, logic 1.190 and SRAMs 0.076 mW.
+
+The project's clock report still fails, by less::
+
+    FAIL  core_clk: insertion delay 3.142 ns over 3.0 ns at u_boot3.rdata[59]$_DFFE_PP_/CLK
+    FAIL  core_clk: skew 0.611 ns over 0.6 ns (u_boot3.rdata[29]$_DFFE_PP_/CLK to u_boot3.rdata[59]$_DFFE_PP_/CLK)
+
+The register mean is 2.791 ns and the SRAM leads 0.088 to 0.192 ns. Each
+padded round raised the mean (2.268 ns in signoff-11), as the diagnosis
+above expects.
+
+6. Not done
 ===========
 
-DRC, LVS and the other checks were not run on route-13's database, and
-the ECO level was not built from it. The round that applies the new split
-rule was tried on route-13's database (run route-13b in the run list) only
-as far as recorded there.
+DRC, LVS and the other checks were not run on route-13's or route-13b's
+databases, and the ECO level was not built from either. route-13b applies
+the committed flow's repair step as extra rounds on an already padded
+database, so a build of that flow from the repair stage may differ.

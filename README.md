@@ -47,16 +47,16 @@ emptied gated subtrees), clock-pin slew (575 ps at typical) and SRAM input
 slew (0.611 of 0.595 ns) checks, and the project's clock report (run record
 31). With the tree stage mended, the frozen level was built again from
 signoff-12's placement (signoff-13, not a clean run) and a fourth repair
-round was added (route-13, run record 32). On route-13's database
-sign-off's structure, electrical, slack and power checks pass, with setup
-+0.338 ns, hold +0.086 ns and **41.1 mW** on the workload against the goal
-of 50.0 mW (66.8 mW in release 1.0). Two targets are still missed there:
-clock-pin slew (421 ps at five read registers of the boot SRAMs, limit
-150 ps) and the project's clock report (insertion delay 3.101 ns, limit
-3.0 ns, and skew 0.748 ns, limit 0.6 ns), both from bottom-level clock nets
-routed far round an SRAM and the padding that follows their late
-registers. The split of such nets was made stricter (b63aec0) but is not
-yet in a build. No release run has been made, and the ECO has not been
+round was added (route-13, run record 32). Two further rounds with a
+stricter split of slow clock nets, applied to route-13's database
+(route-13b), bring every sign-off check that was run there to a pass:
+structure, electrical, slack (setup +0.255 ns, hold +0.072 ns), clocks
+(clock-pin slew 74.5 ps) and power, at **41.2 mW** on the workload against
+the goal of 50.0 mW (66.8 mW in release 1.0). One target is still missed:
+the project's clock report reads an insertion delay of 3.142 ns (limit
+3.0 ns) and skew of 0.611 ns (limit 0.6 ns), because the clock padding
+follows the late registers of bottom-level clock nets routed round an
+SRAM. DRC and LVS passed on signoff-12 and were not run on route-13b. No release run has been made, and the ECO has not been
 carried to a release 1.1 frozen database. The table below gives what
 release 1.1 has measured so far, with release 1.0's figure beside each.
 
@@ -71,22 +71,22 @@ change the clock tree stage (run record 28).
 
 | Target | Limit | Release 1.1 | Release 1.0 | Run, commit (1.1) |
 |---|---|---|---|---|
-| Power on the sustained workload, frozen | <= 50.0 mW (goal) | 41.1 mW | 66.8 mW | route-13, f5a1c98 |
-| Power by group: clock tree, registers, logic, SRAMs | (figure) | 19.0, 20.9, 1.2, 0.08 mW | 27.4, 37.9, 1.3, 0.08 mW | route-13, f5a1c98 |
+| Power on the sustained workload, frozen | <= 50.0 mW (goal) | 41.2 mW | 66.8 mW | route-13b, b63aec0 |
+| Power by group: clock tree, registers, logic, SRAMs | (figure) | 19.1, 20.9, 1.2, 0.08 mW | 27.4, 37.9, 1.3, 0.08 mW | route-13b, b63aec0 |
 | Register power by unit: tunnel, scheduler, parser, register block | (figure) | 9.4, 0.95, 0.34, 0.73 mW (before the port mends) | 20.3, 4.7, 1.8, 1.7 mW | power-1, 19e9147 |
-| Setup and hold at sign-off | slack >= 0 | +0.338 ns, +0.086 ns (fast corner); -0.017 ns before the fourth round | +0.215, +0.096 ns | route-13, f5a1c98; signoff-13 |
-| Structure, slew, capacitance, fanout | no violation | pass (signoff-12 failed: 10 undriven nets, SRAM input slew 0.611 ns) | pass | route-13, f5a1c98 |
-| Clock-pin slew at typical | <= 150 ps | **421 ps** at u_boot3.rdata[43], 5 pins over | 131.0 ps | route-13, f5a1c98 |
-| Port skew at the port registers | <= 0.5 ns | 0.396 ns | 0.267 ns | route-13, f5a1c98 |
-| Core insertion delay and skew, all sinks (own script) | <= 3.0 ns, <= 0.6 ns | **3.101 ns, 0.748 ns**; SRAM lead 0.153 to 0.333 ns | 2.598 ns, 0.539 ns; 0.185 to 0.263 ns | route-13, f5a1c98 |
-| DRC, LVS, IR drop, equivalence, gate simulation, crossings | clean, pass | pass on signoff-12 and signoff-13 (before the fourth round) | pass | signoff-13, f7705c3 |
+| Setup and hold at sign-off | slack >= 0 | +0.255 ns, +0.072 ns (fast corner); -0.017 ns before the fourth round (signoff-13) | +0.215, +0.096 ns | route-13b, b63aec0 |
+| Structure, slew, capacitance, fanout | no violation | pass (signoff-12 failed: 10 undriven nets, SRAM input slew 0.611 ns) | pass | route-13b, b63aec0 |
+| Clock-pin slew at typical | <= 150 ps | 74.5 ps (421 ps on route-13, before the stricter split) | 131.0 ps | route-13b, b63aec0 |
+| Port skew at the port registers | <= 0.5 ns | 0.334 ns | 0.267 ns | route-13b, b63aec0 |
+| Core insertion delay and skew, all sinks (own script) | <= 3.0 ns, <= 0.6 ns | **3.142 ns, 0.611 ns**; register mean 2.791 ns; SRAM lead 0.088 to 0.192 ns | 2.598 ns, 0.539 ns; 0.185 to 0.263 ns | route-13b, b63aec0 |
+| DRC, LVS, IR drop, equivalence, gate simulation, crossings | clean, pass | pass on signoff-12 (15cde6e); not run on route-13b | pass | signoff-12, 15cde6e |
 | Bench on the RTL | pass | twelve runs pass, bench_cycles 827,608; the three new runs fail on the RTL before the mends | nine runs pass, 827,608 | func-23, 15cde6e; bench-23 |
 | Ingress words per cycle of `tun_tvalid`, lossless, 4-word packets and up | >= 1.0 | 1.000 at 4, 5, 6, 7, 8, 10 and 12 words and a 4 to 7 mix | 0.294 at 4 words, 1.000 from 10 | func-23, 15cde6e |
 | Line and branch coverage | >= 90% | 98.0%, 95.4% | 98.4%, 96.3% | func-23, 15cde6e |
 | Mutants caught | 85% of all, 70% of control | 27 of 30, 19 of 20 (survivors 22, 23, 29, 104; run record 30) | 27 of 30, 16 of 20 | mut-23, 4582eec |
 | Gate enables cover their registers | all | 11 of 11 proved, both bad enables rejected | (one gate, not proved) | gates-3, edaaf45 |
 | Gates, gated flops and enable cones in the netlist | table | 12 gates, 6,122 gated flops, all pass | 1 gate, 2,007 flops | check-clock-gates, 15cde6e |
-| `scan_en` timed in the shift mode | slack >= 0 | shift-mode hold +0.086 ns and setup +28.77 ns at sign-off | not timed | route-13, f5a1c98 |
+| `scan_en` timed in the shift mode | slack >= 0 | shift-mode hold +0.072 ns and setup +28.75 ns at sign-off | not timed | route-13b, b63aec0 |
 | Everything else of release 1.0's table, and the ECO | as release 1.0 | not yet measured on release 1.1 | see below | |
 
 ## Release 1.0
@@ -136,15 +136,14 @@ recorded in signoff-10.
 
 ## Closed and open
 
-Release 1.1 is open. Its RTL, bench and function checks are complete, and
-on the latest routed database (route-13) every sign-off check that was run
-passes except clock-pin slew, and the project's clock report misses
-insertion delay and skew. The next build starts from the repair stage with
-the stricter split of slow clock nets (b63aec0). The lasting cure, moving
-or buffering far bottom-level clock drivers in the tree stage so that the
-padding no longer follows their late registers, is not yet written. Still
-to come for the release: a clean `make signoff` that passes at both levels,
-the ECO on its frozen database, `--release` at both levels, and
+Release 1.1 is open. Its RTL, bench and function checks are complete.
+On the latest routed database (route-13b) every sign-off check that was
+run passes, and the project's clock report misses insertion delay
+(3.142 ns) and skew (0.611 ns). The lasting cure, moving or buffering far
+bottom-level clock drivers in the tree stage so that the padding no longer
+follows their late registers, is not yet written. Still to come for the
+release: a clean `make signoff` of the final flow that passes at both
+levels, the ECO on its frozen database, `--release` at both levels, and
 doc/integration.rst and doc/eco.rst (still at release 1.0's databases).
 Of the design review's findings, F2 (aim the SRAM lead at its band) is not
 yet changed, and the figures of P1, P3, G5 and F1 on release 1.1's own
@@ -152,7 +151,7 @@ databases come with that run. The Murphi pipeline model of the mended
 admission rules explores its whole state space with no property failure or
 deadlock but misses three covers (doc/protocol_model.rst), and the
 reference model does not model the drain that a long malformed packet can
-force. tb/pending lists the two misses with their figures and causes.
+force. tb/pending lists the open miss with its figures and cause.
 
 For release 1.0, every target of its table is met at both levels. These
 items remain open or weak:
