@@ -109,6 +109,8 @@ func-23     15cde6e     ``make ci-function``                          bench 12 o
                                                                       word a cycle from 4-word packets
 mut-23      4582eec     ``signoff run --only mutants``                27 of 30 and 19 of 20 (control);
                                                                       survivors 22, 23, 29 and 104
+ci-15       a811bb8     ``.ci/run`` on a clean clone, empty HOME      passes in 16 min 47 s, at low
+                                                                      priority beside signoff-13
 ==========  ==========  ============================================  ======================================
 
 Records:
