@@ -43,7 +43,10 @@ Signoff-12's first round had started from sinks of 1.873 to 3.809 ns.
     FAIL  clocks       14 of 16 items passed, 514 s
             fail slew/func/typ_1p20V_25C: 421.66 ps (at most 150), u_boot3.rdata[43]$_DFFE_PP_/CLK; 5 of 10826 pins over
 
-Structure and electrical, which failed in signoff-12, pass.
+    SIGNOFF FAIL tfe (not signed off): 26 passed; failed: slack, clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Structure and electrical, which failed in signoff-12, pass, and so do DRC
+(3,833 s) and LVS.
 
 3. Fourth repair round (route-13)
 =================================

@@ -48,6 +48,6 @@ gate-trial-route,2026-12-24,08ee87a,9_repair,0.214,0.000,-0.098,0,,1324390,first
 signoff-11,2026-12-24,686a944,8_route,,,,0,,,make signoff in a clean clone; stopped at detailed routing with one antenna violation left after three diode rounds (guard0_rdata[12] at a221oi A2; ratio 254 of 200)
 signoff-11r,2026-12-24,19e9147,9_repair_2,0.203,0.000,0.054,0,0,1324441,signoff-11 resumed from global routing after the antenna buffer round; flow session figures after round 2 of 3; power 40.477 mW on round 1 (power-1)
 signoff-12,2026-12-25,15cde6e,signoff,0.267,0.000,0.055,0,0,1350000,make signoff in a clean clone; SIGNOFF FAIL 25 passed; power 41.584 mW; structure fails (10 undriven gated subtree roots); clocks fail (clock-pin slew 575.4 ps at typical); electrical fails (SRAM input slew 0.611 of 0.595 ns); own clock report 3.891 ns insertion and 0.607 ns skew; flow session figures after round 3
-signoff-13,2026-12-25,f7705c3,signoff,0.338,0.000,-0.017,0,,,frozen level rebuilt from signoff-12's placement with the mended tree stage (not a clean run; clone advanced before its tree and repair stages); sign-off fails hold (-0.017 ns at two scan data inputs) and clock-pin slew (421.66 ps at typical); structure and electrical pass; ECO stopped at its start
+signoff-13,2026-12-25,f7705c3,signoff,0.338,0.000,-0.017,0,0,,SIGNOFF FAIL 26 passed (DRC and LVS clean); frozen level rebuilt from signoff-12's placement with the mended tree stage (not a clean run; clone advanced before its tree and repair stages); sign-off fails hold (-0.017 ns at two scan data inputs) and clock-pin slew (421.66 ps at typical); structure and electrical pass; ECO stopped at its start
 route-13,2026-12-25,f5a1c98,9_repair_4,0.338,0.000,0.086,0,,,fourth repair round without tree edits on signoff-13's database; sign-off structure electrical slack power pass (41.101 mW); clocks fail (421.35 ps); own clock report 3.101 ns insertion and 0.748 ns skew; DRC and LVS not run
 route-13b,2026-12-25,b63aec0,9_repair_6,0.255,0.000,0.072,0,,,two more rounds on route-13 with the stricter slow-net split then none; sign-off structure electrical slack power clocks pass (clock slew 74.5 ps; 41.225 mW); own clock report 3.142 ns insertion and 0.611 ns skew; DRC and LVS not run

@@ -56,7 +56,8 @@ the goal of 50.0 mW (66.8 mW in release 1.0). One target is still missed:
 the project's clock report reads an insertion delay of 3.142 ns (limit
 3.0 ns) and skew of 0.611 ns (limit 0.6 ns), because the clock padding
 follows the late registers of bottom-level clock nets routed round an
-SRAM. DRC and LVS passed on signoff-12 and were not run on route-13b. No release run has been made, and the ECO has not been
+SRAM. DRC and LVS passed on signoff-12 and signoff-13 and were not run on
+route-13b. No release run has been made, and the ECO has not been
 carried to a release 1.1 frozen database. The table below gives what
 release 1.1 has measured so far, with release 1.0's figure beside each.
 
@@ -79,7 +80,7 @@ change the clock tree stage (run record 28).
 | Clock-pin slew at typical | <= 150 ps | 74.5 ps (421 ps on route-13, before the stricter split) | 131.0 ps | route-13b, b63aec0 |
 | Port skew at the port registers | <= 0.5 ns | 0.334 ns | 0.267 ns | route-13b, b63aec0 |
 | Core insertion delay and skew, all sinks (own script) | <= 3.0 ns, <= 0.6 ns | **3.142 ns, 0.611 ns**; register mean 2.791 ns; SRAM lead 0.088 to 0.192 ns | 2.598 ns, 0.539 ns; 0.185 to 0.263 ns | route-13b, b63aec0 |
-| DRC, LVS, IR drop, equivalence, gate simulation, crossings | clean, pass | pass on signoff-12 (15cde6e); not run on route-13b | pass | signoff-12, 15cde6e |
+| DRC, LVS, IR drop, equivalence, gate simulation, crossings | clean, pass | pass on signoff-12 and signoff-13 (before the fourth round); not run on route-13b | pass | signoff-13, f7705c3 |
 | Bench on the RTL | pass | twelve runs pass, bench_cycles 827,608; the three new runs fail on the RTL before the mends | nine runs pass, 827,608 | func-23, 15cde6e; bench-23 |
 | Ingress words per cycle of `tun_tvalid`, lossless, 4-word packets and up | >= 1.0 | 1.000 at 4, 5, 6, 7, 8, 10 and 12 words and a 4 to 7 mix | 0.294 at 4 words, 1.000 from 10 | func-23, 15cde6e |
 | Line and branch coverage | >= 90% | 98.0%, 95.4% | 98.4%, 96.3% | func-23, 15cde6e |
