@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/load.tcl
 
-foreach name {CTS_LEAF_BUFFER CTS_SRAM_BUFFER CTS_SRAM_RADIUS CTS_GATE_SPLIT_FLOPS CTS_GATE_ROOT_SHIFT CTS_GATE_ROUNDS CTS_PULL_STEPS CTS_PULL_DISTANCE} {
+foreach name {CTS_LEAF_BUFFER CTS_SRAM_BUFFER CTS_SRAM_RADIUS CTS_GATE_SPLIT_FLOPS CTS_GATE_ROOT_SHIFT CTS_GATE_ROUNDS CTS_PULL_STEPS CTS_PULL_DISTANCE CTS_REPEAT_DISTANCE} {
   if {![info exists ::env($name)]} {
     error "cts: $name is not set"
   }
@@ -767,6 +767,98 @@ for {set step 0} {$step < $::env(CTS_PULL_STEPS)} {incr step} {
     [expr {$target_x / double($dbu)}] [expr {$target_y / double($dbu)}] [lindex $latest 0] [lindex $moved 0]]
   set latest $moved
 }
+
+# ----------------------------------------------------------------------------
+# Far loads at the foot of the tree
+# ----------------------------------------------------------------------------
+# The builder hangs some leaf buffers of the boot SRAMs' read registers
+# 0.8 to 1.1 mm from their driver, across an SRAM, and that one stage took
+# 0.5 ns in signoff-13. On every net that drives registers or leaf buffers,
+# the loads more than CTS_REPEAT_DISTANCE from the driver get a buffer of
+# their own, placed at the load nearest their centroid. Higher tree nets are
+# long by design and are left alone, since a buffer there adds a stage to
+# every sink below it.
+proc tree_height {net} {
+  set height 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    foreach pin {X GCLK} {
+      set output [[$iterm getInst] findITerm $pin]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set height [expr {max($height, 1 + [tree_height [$output getNet]])}]
+      }
+    }
+    if {$height > 1} {
+      break
+    }
+  }
+  return $height
+}
+
+set foot_nets {}
+set nets [list $split_net]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    foreach pin {X GCLK} {
+      set output [[$iterm getInst] findITerm $pin]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  set driver [net_driver $net]
+  if {[string match sg13g2_buf_* [[$driver getMaster] getName]] && [tree_height $net] <= 1} {
+    lappend foot_nets $net
+  }
+}
+
+set repeaters 0
+foreach net $foot_nets {
+  set driver [net_driver $net]
+  lassign [$driver getLocation] x y
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [is_dummy_load [$iterm getInst]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found load_x load_y
+    if {abs($load_x - $x) + abs($load_y - $y) > $::env(CTS_REPEAT_DISTANCE) * $dbu} {
+      lappend far [list $iterm $load_x $load_y]
+      set sum_x [expr {$sum_x + $load_x}]
+      set sum_y [expr {$sum_y + $load_y}]
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set centre_x [expr {$sum_x / [llength $far]}]
+  set centre_y [expr {$sum_y / [llength $far]}]
+  set site {}
+  set pins {}
+  foreach entry $far {
+    lassign $entry iterm load_x load_y
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set offset [expr {abs($load_x - $centre_x) + abs($load_y - $centre_y)}]
+    if {![llength $site] || $offset < [lindex $site 0]} {
+      set site [list $offset $load_x $load_y]
+    }
+  }
+  set location [list [expr {[lindex $site 1] / double($dbu)}] [expr {[lindex $site 2] / double($dbu)}]]
+  insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [$net getName] -load_pins $pins -location $location \
+    -buffer_name clock_repeat -net_name clock_repeat_net
+  puts [format "cts: %s, %d of its loads repeated at %.0f %.0f um" [$driver getName] [llength $far] {*}$location]
+  incr repeaters
+}
+puts "cts: $repeaters repeaters at far loads"
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins
