@@ -777,7 +777,9 @@ for {set step 0} {$step < $::env(CTS_PULL_STEPS)} {incr step} {
 # the loads more than CTS_REPEAT_DISTANCE from the driver get a buffer of
 # their own, placed at the load nearest their centroid. Higher tree nets are
 # long by design and are left alone, since a buffer there adds a stage to
-# every sink below it.
+# every sink below it. Nets of the macro tree are left alone too, because
+# the SRAM pins are only ever delayed below (a repeater there put boot2's
+# pin 0.45 ns behind the register mean).
 proc tree_height {net} {
   set height 0
   foreach iterm [$net getITerms] {
@@ -797,6 +799,23 @@ proc tree_height {net} {
   return $height
 }
 
+proc drives_sram {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return 1
+    }
+    set output [$inst findITerm X]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [drives_sram [$output getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set foot_nets {}
 set nets [list $split_net]
 while {[llength $nets]} {
@@ -814,7 +833,7 @@ while {[llength $nets]} {
     }
   }
   set driver [net_driver $net]
-  if {[string match sg13g2_buf_* [[$driver getMaster] getName]] && [tree_height $net] <= 1} {
+  if {[string match sg13g2_buf_* [[$driver getMaster] getName]] && [tree_height $net] <= 1 && ![drives_sram $net]} {
     lappend foot_nets $net
   }
 }
