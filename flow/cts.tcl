@@ -774,8 +774,9 @@ for {set step 0} {$step < $::env(CTS_PULL_STEPS)} {incr step} {
 # The builder hangs some leaf buffers of the boot SRAMs' read registers
 # 0.8 to 1.1 mm from their driver, across an SRAM, and that one stage took
 # 0.5 ns in signoff-13. On every net that drives registers or leaf buffers,
-# the loads more than CTS_REPEAT_DISTANCE from the driver get a buffer of
-# their own, placed at the load nearest their centroid. Higher tree nets are
+# the loads more than CTS_REPEAT_DISTANCE from the driver, or behind an
+# SRAM, get a buffer of their own, placed at the load nearest their
+# centroid. Higher tree nets are
 # long by design and are left alone, since a buffer there adds a stage to
 # every sink below it. Nets of the macro tree are left alone too, because
 # the SRAM pins are only ever delayed below (a repeater there put boot2's
@@ -816,6 +817,52 @@ proc drives_sram {net} {
   return 0
 }
 
+# A point beside the SRAM that lies across the straight run from one point
+# to another, or "" where none does. The router takes such a clock wire
+# round the SRAM, and a global route read 1.3 ns of slew at the far end of
+# one (clkbuf_7_84 to the boot2 read registers, across boot3).
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set core [$block getCoreArea]
+
+proc detour_point {from_x from_y to_x to_y} {
+  global sram_boxes core dbu
+  set margin [expr {30 * $dbu}]
+  foreach box $sram_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x0 < min($from_x, $to_x) && max($from_x, $to_x) < $x1
+        && min($from_y, $to_y) < $y0 && $y1 < max($from_y, $to_y)} {
+      set sides {}
+      foreach side [list [expr {$x0 - $margin}] [expr {$x1 + $margin}]] {
+        if {$side > [$core xMin] + $margin && $side < [$core xMax] - $margin} {
+          lappend sides [list [expr {abs($side - $from_x) + abs($side - $to_x)}] $side]
+        }
+      }
+      if {[llength $sides]} {
+        return [list [lindex [lsort -real -index 0 $sides] 0 1] [expr {($y0 + $y1) / 2}]]
+      }
+    }
+    if {$y0 < min($from_y, $to_y) && max($from_y, $to_y) < $y1
+        && min($from_x, $to_x) < $x0 && $x1 < max($from_x, $to_x)} {
+      set sides {}
+      foreach side [list [expr {$y0 - $margin}] [expr {$y1 + $margin}]] {
+        if {$side > [$core yMin] + $margin && $side < [$core yMax] - $margin} {
+          lappend sides [list [expr {abs($side - $from_y) + abs($side - $to_y)}] $side]
+        }
+      }
+      if {[llength $sides]} {
+        return [list [expr {($x0 + $x1) / 2}] [lindex [lsort -real -index 0 $sides] 0 1]]
+      }
+    }
+  }
+  return ""
+}
+
 set foot_nets {}
 set nets [list $split_net]
 while {[llength $nets]} {
@@ -850,7 +897,8 @@ foreach net $foot_nets {
       continue
     }
     lassign [$iterm getAvgXY] found load_x load_y
-    if {abs($load_x - $x) + abs($load_y - $y) > $::env(CTS_REPEAT_DISTANCE) * $dbu} {
+    if {abs($load_x - $x) + abs($load_y - $y) > $::env(CTS_REPEAT_DISTANCE) * $dbu
+        || [llength [detour_point $x $y $load_x $load_y]]} {
       lappend far [list $iterm $load_x $load_y]
       set sum_x [expr {$sum_x + $load_x}]
       set sum_y [expr {$sum_y + $load_y}]
@@ -876,6 +924,17 @@ foreach net $foot_nets {
     -buffer_name clock_repeat -net_name clock_repeat_net
   puts [format "cts: %s, %d of its loads repeated at %.0f %.0f um" [$driver getName] [llength $far] {*}$location]
   incr repeaters
+
+  # A second buffer beside an SRAM that lies between driver and repeater
+  set detour [detour_point $x $y [lindex $site 1] [lindex $site 2]]
+  if {[llength $detour]} {
+    set repeater [net_driver [[lindex $far 0 0] getNet]]
+    set location [list [expr {[lindex $detour 0] / double($dbu)}] [expr {[lindex $detour 1] / double($dbu)}]]
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [$net getName] -load_pins [list [$repeater getName]/A] \
+      -location $location -buffer_name clock_detour -net_name clock_detour_net
+    puts [format "cts: %s, a buffer at %.0f %.0f um beside the SRAM on the way" [$driver getName] {*}$location]
+    incr repeaters
+  }
 }
 puts "cts: $repeaters repeaters at far loads"
 
