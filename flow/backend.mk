@@ -105,7 +105,7 @@ $(STAMPS)/route: $(B)/7_grt.odb FORCE
 $(STAMPS)/repair: $(B)/8_route.odb FORCE
 	@$(STAMP) $@ --files $< flow/route_extract.tcl flow/route_repair.tcl flow/extract.tcl flow/clock_pad.tcl $(PLACE_FILES) $(SDC_FILE) \
 	  $(PLATFORM_DIR)/IHP_rcx_patterns.rules \
-	  --vars $(PLACE_VARS) PLACE_DONT_USE ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN TNS_END_PERCENT CLOCK_SPLIT_DISTANCE \
+	  --vars $(PLACE_VARS) PLACE_DONT_USE ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN TNS_END_PERCENT CLOCK_SPLIT_DISTANCE CTS_CLUSTER_SIZE CTS_LEAF_BUFFER \
 	  CTS_MIN_LAYER $(ROUTE_VARS) FILL_CELLS DRT_END_ITERATION
 
 $(STAMPS)/gds: $(B)/final.def FORCE

@@ -182,19 +182,44 @@ proc pad_clock_tree {window sram_window} {
 # ----------------------------------------------------------------------------
 # Slow clock nets
 # ----------------------------------------------------------------------------
-# A bottom-level tree net that is routed round an SRAM can leave a register
-# clock pin with several times the slew of its neighbours (575 ps at the
-# typical corner in signoff-12, against a limit of 150 ps). On such a net
-# the loads far from the driver get a buffer of their own at their
-# centroid. Where every load was far, moving only the farther half left
-# 422 ps at the rest (signoff-13). Such slew is set by the wire, and read
-# 0.490 ns at the slow corner for 422 ps at the typical one, so the slow
-# corner is held to the typical limit of 0.15 ns.
+# The tree builder hangs a few registers straight on long level nets whose
+# other loads are leaf buffers, and such a net routed round an SRAM left up
+# to 575 ps of slew at those clock pins (typical corner, signoff-12, against
+# a limit of 150 ps). Such slew is set by the wire, and read 0.490 ns at the
+# slow corner for 422 ps at the typical one, so the slow corner is held to
+# the typical limit of 0.15 ns.
+#
+# A slow register pin is moved to the nearest leaf buffer of the same net
+# within CLOCK_SPLIT_DISTANCE that has room for it, and so arrives with
+# that leaf's registers. Giving the far loads a buffer of their own instead
+# added a stage to whole leaf subtrees: the latest sink rose from 2.802 to
+# 2.946 ns in one round of signoff-13, and later rounds split the new nets
+# again, four buffers in series. Only a pin with no such leaf gets a buffer,
+# for itself and the other slow pins near it.
+proc leaf_room {iterm} {
+  set output [[$iterm getInst] findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return -1
+  }
+  set loads 0
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      set master [[$load getInst] getMaster]
+      if {[$master isBlock] || [[$load getInst] findITerm X] ne "NULL"} {
+        return -1
+      }
+      incr loads
+    }
+  }
+  return [expr {$::env(CTS_CLUSTER_SIZE) - $loads}]
+}
+
 proc split_slow_clock_nets {limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(CLOCK_SPLIT_DISTANCE) * $dbu}]
   sta::worst_slack_cmd max
-  set nets {}
+  set slow {}
   foreach pin [all_registers -clock core_clk -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock] || [string match *lgcp* [[$inst getMaster] getName]]} {
@@ -202,54 +227,79 @@ proc split_slow_clock_nets {limit} {
     }
     set slew [get_property $pin slew_max]
     if {$slew > $limit} {
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      if {[$net getName] ni $nets} {
-        lappend nets [$net getName]
-        puts [format "clock slew: %s %.3f ns on %s" [get_full_name $pin] $slew [$net getName]]
-      }
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend slow [[$iterm getNet] getName] $iterm
+      puts [format "clock slew: %s %.3f ns on %s" [get_full_name $pin] $slew [[$iterm getNet] getName]]
     }
   }
-  set count 0
-  foreach name $nets {
+
+  set moved 0
+  set buffers 0
+  dict for {name pins} $slow {
     set net [$block findNet $name]
-    set driver [$block findInst [pad_driver $net]]
-    lassign [$driver getLocation] x y
-    set loads {}
+    set leaves {}
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+      if {[$iterm isInputSignal] && [leaf_room $iterm] > 0} {
+        lappend leaves $iterm
+      }
+    }
+    set left {}
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found x y
+      set best {}
+      foreach leaf $leaves {
+        if {[leaf_room $leaf] <= 0} {
+          continue
+        }
+        lassign [$leaf getAvgXY] found leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance <= $reach && (![llength $best] || $distance < [lindex $best 0])} {
+          set best [list $distance $leaf]
+        }
+      }
+      if {![llength $best]} {
+        lappend left [list $iterm $x $y]
         continue
       }
-      lassign [$iterm getAvgXY] found px py
-      lappend loads [list [expr {abs($px - $x) + abs($py - $y)}] $iterm $px $py]
+      set leaf [lindex $best 1]
+      set leaf_net [[[$leaf getInst] findITerm X] getNet]
+      $iterm disconnect
+      $iterm connect $leaf_net
+      puts [format "clock slew: %s moved to %s, %.0f um away" \
+        [[$iterm getInst] getName] [$leaf_net getName] [expr {[lindex $best 0] / double($dbu)}]]
+      incr moved
     }
-    # Loads more than CLOCK_SPLIT_DISTANCE from the driver, or failing any,
-    # the farther half
-    set loads [lsort -real -index 0 $loads]
-    set far {}
-    foreach entry $loads {
-      if {[lindex $entry 0] > $::env(CLOCK_SPLIT_DISTANCE) * $dbu} {
-        lappend far $entry
+
+    # Pins with no leaf near them, nearest together, one buffer a group
+    while {[llength $left]} {
+      lassign [lindex $left 0] seed seed_x seed_y
+      set group {}
+      set rest {}
+      foreach entry $left {
+        lassign $entry iterm x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach && [llength $group] < $::env(CTS_CLUSTER_SIZE)} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
       }
+      set left $rest
+      set sum_x 0.0
+      set sum_y 0.0
+      set names {}
+      foreach entry $group {
+        lassign $entry iterm x y
+        lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]]
+      insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -net $name -load_pins $names -location $location \
+        -buffer_name clock_split -net_name clock_split_net
+      puts [format "clock slew: %s, %d pins given a buffer at %.0f %.0f um" $name [llength $group] {*}$location]
+      incr buffers
     }
-    if {![llength $far]} {
-      set far [lrange $loads [expr {[llength $loads] / 2}] end]
-    }
-    set pins {}
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach entry $far {
-      lassign $entry distance iterm px py
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      set sum_x [expr {$sum_x + $px}]
-      set sum_y [expr {$sum_y + $py}]
-    }
-    set location [list [expr {$sum_x / [llength $far] / $dbu}] [expr {$sum_y / [llength $far] / $dbu}]]
-    insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -net $name -load_pins $pins -location $location \
-      -buffer_name clock_split -net_name clock_split_net
-    puts [format "clock slew: %s split, %d of %d loads moved to a buffer at %.0f %.0f um" \
-      $name [llength $far] [llength $loads] {*}$location]
-    incr count
   }
-  puts "clock slew: $count nets split"
-  return $count
+  puts "clock slew: $moved pins moved to leaf buffers, $buffers buffers added"
+  return [expr {$moved + $buffers}]
 }
