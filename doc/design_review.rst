@@ -217,9 +217,10 @@ G7). Runs are named as in the run list.
      - Port registers stay ungated. Gates are cloned at their leaf buffers
        with a buffer under each clone and a distribution of their own, and
        each clone is padded against its own registers.
-     - gate-trial on release 1.0's placement (clock report), and
-       trial-rt after routing (port skew 0.302 ns, clock-pin slew
-       100.7 ps); the release run is still to come.
+     - gate-trial on release 1.0's placement (clock report), trial-rt
+       after routing, and signoff-14 at the frozen level (port skew
+       0.262 ns, clock-pin slew 62.9 ps, own clock report 2.758 ns and
+       0.548 ns). The ECO level of release 1.1 is not built.
    * - P4
      - With no case analysis in shift mode, ``scan_en`` to the ring
        chain's 293 scan enables falls only under the latency-free
@@ -242,7 +243,8 @@ G7). Runs are named as in the run list.
        leads up to 0.263 ns.
      - moderate
      - The SRAM lead is aimed at the middle of its band.
-     - Not yet changed; the release run's clock report will show it.
+     - Not changed. signoff-14's clock report reads SRAM leads of 0.067
+       to 0.278 ns and a skew of 0.548 ns.
    * - F3
      - The clock tree stage gave two results on two hosts of the same
        processor model.
@@ -267,7 +269,7 @@ G7). Runs are named as in the run list.
      - moderate
      - The bootstrap's flops draw 1.0 uW at a gate that is open on 25% of
        the edges, so a gate open on 1% leaves about 0.04 uW a flop.
-     - power-grp; the release run's power figure.
+     - power-grp; signoff-14 reads 40.875 mW at the frozen level.
    * - G3
      - A multicycle of 5 from ``scan_en`` without ``-hold 4`` moves the
        hold check, and a ``scan_en`` case analysis left in ``shift``
@@ -292,8 +294,8 @@ G7). Runs are named as in the run list.
      - The bad case also ties every gate's enable to 0, and the failing
        chains are taken from the netlist.
      - Scan shift simulation's bad case, on signoff-10's netlist exactly
-       chains 4, 8, 12, 13 and 14; the release run's netlist is still to
-       come.
+       chains 4, 8, 12, 13 and 14, and on signoff-14's netlist exactly the
+       16 core chains, as the netlist's gated flops give.
    * - G6
      - ``start_next`` compares against ``pending``, which has no reset.
      - minor

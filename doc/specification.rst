@@ -1044,13 +1044,18 @@ sides of one is routed round it and arrives up to 0.5 ns later than the tree
 builder's estimate (run signoff-2). The repair stage therefore pads the early
 subtrees with sg13g2_buf_2 delay buffers until every register clock pin is
 within 0.42 ns of the latest sink and every SRAM clock pin lies 0.3 to 0.5 ns
-before it. Hold at the SRAM inputs is repaired with 0.15 ns more uncertainty
-than the SDC's, since each repair round routes the SRAM nets again.
+before it. A register clock pin that the tree builder hung straight on a
+long level net reads more than the 150 ps slew limit where that net is routed
+round an SRAM. Such a pin is moved to the nearest leaf buffer of the same net
+that has room for it within 150 um, so it arrives with that leaf's
+registers, and only a pin with no such leaf gets a buffer of its own. Hold at
+the SRAM inputs is repaired with 0.15 ns more uncertainty than the SDC's,
+since each repair round routes the SRAM nets again.
 
 Each repair round extracts the routed design, repairs setup to +0.2 ns and
 hold to +0.1 ns, and routes the changed nets again. The reroute takes some of
-that margin back, so the frozen level runs three rounds and the kit update's
-ECO two, against the flow's targets of +0.10 ns setup and +0.05 ns hold at
+that margin back, so the frozen level runs four rounds, the last without
+tree edits, and the kit update's ECO two, against the flow's targets of +0.10 ns setup and +0.05 ns hold at
 sign-off.
 
 Clock gates

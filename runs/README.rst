@@ -111,6 +111,9 @@ mut-23      4582eec     ``signoff run --only mutants``                27 of 30 a
                                                                       survivors 22, 23, 29 and 104
 ci-15       a811bb8     ``.ci/run`` on a clean clone, empty HOME      passes in 16 min 47 s, at low
                                                                       priority beside signoff-13
+route-14    41d5067     ``signoff run signoff/tfe.toml --record``     SIGNOFF PASS, 28 checks (frozen
+                        on route-14 (frozen level)                    level); its databases equal
+                                                                      signoff-14's byte for byte
 ==========  ==========  ============================================  ======================================
 
 Records:
@@ -176,6 +179,10 @@ Records:
 * ``32_signoff_thirteenth.rst``: the frozen level rebuilt with the mended
   tree stage, its hold and clock-pin slew misses, the fourth repair round,
   and the insertion delay that the padding carries (signoff-13, route-13).
+* ``33_signoff_fourteenth.rst``: tree stage trials judged after routing,
+  slow register clock pins moved to leaf buffers, sign-off of the release
+  1.1 frozen level, and the ECO's second repair round stopped by the
+  resizer (signoff-14, route-14).
 
 ``layout.png`` is written by ``scripts/layout_image.py`` (``make
-layout-image``) from the frozen GDS of run signoff-10.
+layout-image``) from the frozen GDS of run signoff-14.

@@ -51,3 +51,7 @@ signoff-12,2026-12-25,15cde6e,signoff,0.267,0.000,0.055,0,0,1350000,make signoff
 signoff-13,2026-12-25,f7705c3,signoff,0.338,0.000,-0.017,0,0,,SIGNOFF FAIL 26 passed (DRC and LVS clean); frozen level rebuilt from signoff-12's placement with the mended tree stage (not a clean run; clone advanced before its tree and repair stages); sign-off fails hold (-0.017 ns at two scan data inputs) and clock-pin slew (421.66 ps at typical); structure and electrical pass; ECO stopped at its start
 route-13,2026-12-25,f5a1c98,9_repair_4,0.338,0.000,0.086,0,,,fourth repair round without tree edits on signoff-13's database; sign-off structure electrical slack power pass (41.101 mW); clocks fail (421.35 ps); own clock report 3.101 ns insertion and 0.748 ns skew; DRC and LVS not run
 route-13b,2026-12-25,b63aec0,9_repair_6,0.255,0.000,0.072,0,,,two more rounds on route-13 with the stricter slow-net split then none; sign-off structure electrical slack power clocks pass (clock slew 74.5 ps; 41.225 mW); own clock report 3.142 ns insertion and 0.611 ns skew; DRC and LVS not run
+tree-14a,2026-12-25,17cc503,8_route,,,,,,,buffers for far loads of bottom-level tree nets in the tree stage; latest sink 3.037 ns and 88 registers over 2.6 ns after detailed routing before padding (2.802 ns and 78 without); taken out
+tree-14b,2026-12-25,1baa33c,8_route,,,,,,,as tree-14a with loads behind an SRAM counted far and a second buffer beside the SRAM; latest sink 2.988 ns and 263 registers over 2.6 ns; taken out
+route-14,2026-12-25,41d5067,final,0.252,0.000,0.100,0,0,1329703,repair stage of 41d5067 on signoff-13's stage files to 8_route; slow register pins moved to leaf buffers; SIGNOFF PASS 28 checks at the frozen level; own clock report 2.758 ns insertion and 0.548 ns skew; 40.875 mW; ECO stopped in its second repair round (RSZ-0074)
+signoff-14,2026-12-25,41d5067,final,0.252,0.000,0.100,0,0,1329703,clean clone; make place at d0b3335 then make gds at 41d5067; final.odb final.def final.v final.gds equal byte for byte to route-14's; own checks and bad cases pass; ECO not built

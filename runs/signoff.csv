@@ -2,19 +2,19 @@ name,figure,value
 tfe,bench_cycles,827608
 tfe,bench_ingress_words_per_cycle,1
 tfe,bench_sample_interval_cycles,15
-tfe,cell_area_um2,1.30323e+06
+tfe,cell_area_um2,1.3297e+06
 tfe,core_area_um2,7.41046e+06
 tfe,die_area_um2,7.53134e+06
-tfe,excepted_endpoints,5346
-tfe,exceptions,20
-tfe,hold_slack_ns,0.095595
+tfe,excepted_endpoints,27134
+tfe,exceptions,19
+tfe,hold_slack_ns,0.100065
 tfe,max_delays_ns,99.645
 tfe,period_ns,9.645
-tfe,power_mw,66.7658
-tfe,setup_slack_ns,0.21487
-tfe,synth_cells,114001
-tfe,timed_endpoints,49821
-tfe,wire_length_um,3.81595e+06
+tfe,power_mw,40.8746
+tfe,setup_slack_ns,0.251535
+tfe,synth_cells,114372
+tfe,timed_endpoints,60915
+tfe,wire_length_um,3.92703e+06
 tfe_eco,bench_cycles,827608
 tfe_eco,bench_ingress_words_per_cycle,1
 tfe_eco,bench_sample_interval_cycles,15

@@ -9,7 +9,7 @@ intervals and the TxID overlay, at 6.912 Msps to the upconverter. It is
 hardened flat in IHP SG13G2 as level `tfe` (top module `climate_tfe`) at
 103.68 MHz, with ten kit SRAMs.
 
-![Routed layout of release 1.0's frozen level, run signoff-10](runs/layout.png)
+![Routed layout of release 1.1's frozen level, run signoff-14](runs/layout.png)
 
 ## Releases
 
@@ -25,12 +25,13 @@ the lock check then reports the newer locked limits, which that commit does
 not hold.
 
 **Release 1.1** (clock gating for power, at the frozen outline, clock and
-targets, and the mends of six defects found at the ports) is **not signed
-off**. Its RTL puts eleven more register groups behind clock gates (4,114
-flip-flops, 17.1 mW of release 1.0's register power, specification section
-"Clock gates"), its clock tree clones each gate at its leaf buffers with a
-distribution of its own, `scan_en` is timed in the shift mode, and the
-locked limits add a goal of at most 50.0 mW at both levels.
+targets, and the mends of six defects found at the ports) is **signed off
+at the frozen level only**. Its RTL puts eleven more register groups behind
+clock gates (4,114 flip-flops, 17.1 mW of release 1.0's register power,
+specification section "Clock gates"), its clock tree clones each gate at
+its leaf buffers with a distribution of its own, `scan_en` is timed in the
+shift mode, and the locked limits add a goal of at most 50.0 mW at both
+levels.
 
 The RTL also mends six defects at the ports (run record 30): a malformed
 data packet no longer acts by its SN, parity right behind its column's last
@@ -41,25 +42,22 @@ lossless stream of 4-word packets or longer is taken at one word a cycle.
 The bench has twelve runs, three of them for these defects, and they fail on
 the RTL before the mends (run bench-23).
 
-The first `make signoff` of this RTL (signoff-12, clean clone of 15cde6e)
-reached the GDS and failed sign-off's structure (ten undriven roots of
-emptied gated subtrees), clock-pin slew (575 ps at typical) and SRAM input
-slew (0.611 of 0.595 ns) checks, and the project's clock report (run record
-31). With the tree stage mended, the frozen level was built again from
-signoff-12's placement (signoff-13, not a clean run) and a fourth repair
-round was added (route-13, run record 32). Two further rounds with a
-stricter split of slow clock nets, applied to route-13's database
-(route-13b), bring every sign-off check that was run there to a pass:
-structure, electrical, slack (setup +0.255 ns, hold +0.072 ns), clocks
-(clock-pin slew 74.5 ps) and power, at **41.2 mW** on the workload against
-the goal of 50.0 mW (66.8 mW in release 1.0). One target is still missed:
-the project's clock report reads an insertion delay of 3.142 ns (limit
-3.0 ns) and skew of 0.611 ns (limit 0.6 ns), because the clock padding
-follows the late registers of bottom-level clock nets routed round an
-SRAM. DRC and LVS passed on signoff-12 and signoff-13 and were not run on
-route-13b. No release run has been made, and the ECO has not been
-carried to a release 1.1 frozen database. The table below gives what
-release 1.1 has measured so far, with release 1.0's figure beside each.
+The frozen level of commit 41d5067 was built from an empty build folder in
+a clean clone (run signoff-14, run record 33) and ended SIGNOFF PASS with
+28 checks, DRC and LVS included, at **40.9 mW** on the workload against the
+goal of 50.0 mW (66.8 mW in release 1.0). The project's own checks and the
+hand-off views of that level pass, the clock report at 2.758 ns of
+insertion and 0.548 ns of skew. The sign-off itself was run on route-14, a
+build of the same commit from signoff-13's stage files, whose final
+database, netlist and GDS are equal byte for byte to signoff-14's.
+
+The ECO level of release 1.1 is **not built**. Its second repair round
+stops with a resizer error (RSZ-0074) on one net whose new buffer has its
+input pin 0.027 um inside a global routing cell, and two scripted trials
+around it gave the same error (run record 33). A repair belongs in the
+repair stage, which the frozen level shares, so it needs both levels built
+and signed off again. Release 1.1 as a whole is therefore not signed off,
+and the power goal is met at the frozen level only.
 
 A rebuild on one machine gives the same design. A second build of f48d0be
 (run rebuild-4) gave every stage file of both levels, through both GDS
@@ -70,32 +68,44 @@ by up to 0.038 ns of slack, inside the margins (run records 20, 22 and 23).
 The build path, the environment and the cores bound to the process do not
 change the clock tree stage (run record 28).
 
+The table gives release 1.1's figures at the frozen level beside release
+1.0's. Figures marked signoff-14 come from the sign-off of route-14's
+databases, which equal signoff-14's.
+
 | Target | Limit | Release 1.1 | Release 1.0 | Run, commit (1.1) |
 |---|---|---|---|---|
-| Power on the sustained workload, frozen | <= 50.0 mW (goal) | 41.2 mW | 66.8 mW | route-13b, b63aec0 |
-| Power by group: clock tree, registers, logic, SRAMs | (figure) | 19.1, 20.9, 1.2, 0.08 mW | 27.4, 37.9, 1.3, 0.08 mW | route-13b, b63aec0 |
+| Power on the sustained workload, frozen | <= 50.0 mW (goal) | 40.9 mW | 66.8 mW | signoff-14, 41d5067 |
+| Power on the sustained workload, ECO | <= 50.0 mW (goal) | **not built** (second repair round stops, RSZ-0074) | 67.8 mW | route-14, 41d5067 |
+| Power by group: clock tree, registers, logic, SRAMs | (figure) | 18.8, 20.9, 1.2, 0.08 mW | 27.4, 37.9, 1.3, 0.08 mW | signoff-14, 41d5067 |
 | Register power by unit: tunnel, scheduler, parser, register block | (figure) | 9.4, 0.95, 0.34, 0.73 mW (before the port mends) | 20.3, 4.7, 1.8, 1.7 mW | power-1, 19e9147 |
-| Setup and hold at sign-off | slack >= 0 | +0.255 ns, +0.072 ns (fast corner); -0.017 ns before the fourth round (signoff-13) | +0.215, +0.096 ns | route-13b, b63aec0 |
-| Structure, slew, capacitance, fanout | no violation | pass (signoff-12 failed: 10 undriven nets, SRAM input slew 0.611 ns) | pass | route-13b, b63aec0 |
-| Clock-pin slew at typical | <= 150 ps | 74.5 ps (421 ps on route-13, before the stricter split) | 131.0 ps | route-13b, b63aec0 |
-| Port skew at the port registers | <= 0.5 ns | 0.334 ns | 0.267 ns | route-13b, b63aec0 |
-| Core insertion delay and skew, all sinks (own script) | <= 3.0 ns, <= 0.6 ns | **3.142 ns, 0.611 ns**; register mean 2.791 ns; SRAM lead 0.088 to 0.192 ns | 2.598 ns, 0.539 ns; 0.185 to 0.263 ns | route-13b, b63aec0 |
-| DRC, LVS, IR drop, equivalence, gate simulation, crossings | clean, pass | pass on signoff-12 and signoff-13 (before the fourth round); not run on route-13b | pass | signoff-13, f7705c3 |
-| Bench on the RTL | pass | twelve runs pass, bench_cycles 827,608; the three new runs fail on the RTL before the mends | nine runs pass, 827,608 | func-23, 15cde6e; bench-23 |
+| Setup and hold at sign-off | slack >= 0 | +0.252 ns, +0.100 ns (fast corner) | +0.215, +0.096 ns | signoff-14, 41d5067 |
+| Structure, slew, capacitance, fanout | no violation | pass | pass | signoff-14, 41d5067 |
+| Clock-pin slew at typical | <= 150 ps | 62.9 ps | 131.0 ps | signoff-14, 41d5067 |
+| Port skew at the port registers | <= 0.5 ns | 0.262 ns | 0.267 ns | signoff-14, 41d5067 |
+| Core insertion delay and skew, all sinks (own script) | <= 3.0 ns, <= 0.6 ns | 2.758 ns, 0.548 ns; register mean 2.487 ns; SRAM lead 0.067 to 0.278 ns | 2.598 ns, 0.539 ns; 0.185 to 0.263 ns | signoff-14, 41d5067 |
+| Core skew over the registers (sign-off figure) | (figure) | 0.421 ns | 0.414 ns | signoff-14, 41d5067 |
+| Static IR drop per rail | <= 3% | 0.085% | 0.077% | signoff-14, 41d5067 |
+| DRC, LVS, equivalence, gate simulation, crossings, routing, antenna | clean, pass | pass | pass | signoff-14, 41d5067 |
+| Utilisation | 52% | 52.03% routed | 51.67% routed | signoff-14, 41d5067 |
+| Cells after synthesis | (figure) | 114,372 with buffers, 53,726 logic cells | 114,001, 53,420 | signoff-14, 41d5067 |
+| Bench on the RTL | pass | twelve runs pass, bench_cycles 827,608; the three new runs fail on the RTL before the mends | nine runs pass, 827,608 | signoff-14, 41d5067; bench-23 |
 | Ingress words per cycle of `tun_tvalid`, lossless, 4-word packets and up | >= 1.0 | 1.000 at 4, 5, 6, 7, 8, 10 and 12 words and a 4 to 7 mix | 0.294 at 4 words, 1.000 from 10 | func-23, 15cde6e |
-| Line and branch coverage | >= 90% | 98.0%, 95.4% | 98.4%, 96.3% | func-23, 15cde6e |
-| Mutants caught | 85% of all, 70% of control | 27 of 30, 19 of 20 (survivors 22, 23, 29, 104; run record 30) | 27 of 30, 16 of 20 | mut-23, 4582eec |
-| Gate enables cover their registers | all | 11 of 11 proved, both bad enables rejected | (one gate, not proved) | gates-3, edaaf45 |
-| Gates, gated flops and enable cones in the netlist | table | 12 gates, 6,122 gated flops, all pass | 1 gate, 2,007 flops | check-clock-gates, 15cde6e |
-| `scan_en` timed in the shift mode | slack >= 0 | shift-mode hold +0.072 ns and setup +28.75 ns at sign-off | not timed | route-13b, b63aec0 |
-| Everything else of release 1.0's table, and the ECO | as release 1.0 | not yet measured on release 1.1 | see below | |
+| Line and branch coverage | >= 90% | 98.0%, 95.4% | 98.4%, 96.3% | signoff-14, 41d5067 |
+| Mutants caught | 85% of all, 70% of control | 27 of 30, 19 of 20 (survivors 22, 23, 29, 104; run record 30) | 27 of 30, 16 of 20 | signoff-14, 41d5067 |
+| Gate enables cover their registers | all | 11 of 11 proved, both bad enables rejected | (one gate, not proved) | signoff-14, 41d5067 |
+| Gates, gated flops and enable cones in the netlist | table | 12 gates, all pass | 1 gate, 2,007 flops | signoff-14, 41d5067 |
+| `scan_en` timed in the shift mode | slack >= 0 | shift-mode setup +28.77 ns and hold +0.100 ns at sign-off | not timed | signoff-14, 41d5067 |
+| Scan shift through every chain | all chains | 17 chains flush; the bad netlists fail as expected | 17 chains | signoff-14, 41d5067 |
+| Four-state run, hand-off views | pass | pass, every bad input rejected | pass | signoff-14, 41d5067 |
+| Everything of the ECO level | as release 1.0 | not built | see below | |
 
 ## Release 1.0
 
 The table gives each target with the latest measured figure, the run that
 produced it and the commit of the files that run used. Runs are described in
 [runs/](runs/). runs/signoff.csv holds the figures that the sign-off command
-recorded in signoff-10.
+recorded for release 1.1's frozen level (signoff-14); those of signoff-10
+are in its commit, f48d0be.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -137,22 +147,23 @@ recorded in signoff-10.
 
 ## Closed and open
 
-Release 1.1 is open. Its RTL, bench and function checks are complete.
-On the latest routed database (route-13b) every sign-off check that was
-run passes, and the project's clock report misses insertion delay
-(3.142 ns) and skew (0.611 ns). The lasting cure, moving or buffering far
-bottom-level clock drivers in the tree stage so that the padding no longer
-follows their late registers, is not yet written. Still to come for the
-release: a clean `make signoff` of the final flow that passes at both
-levels, the ECO on its frozen database, `--release` at both levels, and
-doc/integration.rst and doc/eco.rst (still at release 1.0's databases).
-Of the design review's findings, F2 (aim the SRAM lead at its band) is not
-yet changed, and the figures of P1, P3, G5 and F1 on release 1.1's own
-databases come with that run. The Murphi pipeline model of the mended
-admission rules explores its whole state space with no property failure or
-deadlock but misses three covers (doc/protocol_model.rst), and the
-reference model does not model the drain that a long malformed packet can
-force. tb/pending lists the open miss with its figures and cause.
+Release 1.1 is open. Its RTL, bench and function checks are complete, and
+its frozen level is signed off (signoff-14, SIGNOFF PASS, every own check
+and hand-off view passing). These items remain open or weak:
+
+- The ECO level is not built: its second repair round stops with RSZ-0074
+  on one net (run record 33). Its sign-off, own checks, hand-off views and
+  power figure are missing, and doc/integration.rst and doc/eco.rst still
+  give release 1.0's databases.
+- `make signoff` was not run as one command for signoff-14. Its stages
+  were made by `make place`, `make gds` and the sign-off targets in one
+  clean clone, and the sign-off ran on route-14's equal databases.
+- Of the design review's findings, F2 (aim the SRAM lead at its band) is
+  not changed. The SRAM leads of signoff-14 are 0.067 to 0.278 ns.
+- The Murphi pipeline model of the mended admission rules explores its
+  whole state space with no property failure or deadlock but misses three
+  covers (doc/protocol_model.rst), and the reference model does not model
+  the drain that a long malformed packet can force.
 
 For release 1.0, every target of its table is met at both levels. These
 items remain open or weak:
