@@ -127,6 +127,15 @@ passes. In route-14's clone the scan shift simulation had failed for want
 of the chain report, which the placement stage writes and which was not
 copied with the stage files.
 
+The release bars were then applied to the same databases, in the same
+clone brought to 12d83a1 (only the pending list changed), with ``signoff
+run signoff/tfe.toml --release``::
+
+    SIGNOFF PASS tfe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+DRC took 1,346 s in that run, beside the own checks of signoff-14, the
+trials of section 5 and a CI run.
+
 5. The ECO level
 ================
 

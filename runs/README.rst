@@ -114,6 +114,8 @@ ci-15       a811bb8     ``.ci/run`` on a clean clone, empty HOME      passes in 
 route-14    41d5067     ``signoff run signoff/tfe.toml --record``     SIGNOFF PASS, 28 checks (frozen
                         on route-14 (frozen level)                    level); its databases equal
                                                                       signoff-14's byte for byte
+release-7   12d83a1     ``signoff run --release`` on route-14,        SIGNOFF PASS, 29 checks, nothing open
+                        frozen level                                  (DRC 1,346 s)
 ==========  ==========  ============================================  ======================================
 
 Records:

@@ -47,7 +47,8 @@ a clean clone (run signoff-14, run record 33) and ended SIGNOFF PASS with
 28 checks, DRC and LVS included, at **40.9 mW** on the workload against the
 goal of 50.0 mW (66.8 mW in release 1.0). The project's own checks and the
 hand-off views of that level pass, the clock report at 2.758 ns of
-insertion and 0.548 ns of skew. The sign-off itself was run on route-14, a
+insertion and 0.548 ns of skew, and `signoff run --release` passed on the
+same databases with nothing open (run release-7). The sign-off itself was run on route-14, a
 build of the same commit from signoff-13's stage files, whose final
 database, netlist and GDS are equal byte for byte to signoff-14's.
 
@@ -154,7 +155,7 @@ and hand-off view passing). These items remain open or weak:
 - The ECO level is not built: its second repair round stops with RSZ-0074
   on one net (run record 33). Its sign-off, own checks, hand-off views and
   power figure are missing, and doc/integration.rst and doc/eco.rst still
-  give release 1.0's databases.
+  give release 1.0's databases. tb/pending lists it.
 - `make signoff` was not run as one command for signoff-14. Its stages
   were made by `make place`, `make gds` and the sign-off targets in one
   clean clone, and the sign-off ran on route-14's equal databases.
