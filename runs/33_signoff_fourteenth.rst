@@ -156,6 +156,11 @@ left out. The ECO level of release 1.1 is therefore not built and not
 signed off. A lasting repair has to go into the repair stage, which is
 shared with the frozen level, and so needs a rebuild and sign-off of both.
 
+CI (``.ci/run``, clean clone of bb0c693, empty HOME) passes in 16 min
+58 s (ci-16). A first attempt that cleared the whole environment with
+``env -i`` stopped at the four-state run for want of ``PDK_ROOT``, which
+the machine sets and CI keeps.
+
 6. Not done
 ===========
 

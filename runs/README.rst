@@ -116,6 +116,8 @@ route-14    41d5067     ``signoff run signoff/tfe.toml --record``     SIGNOFF PA
                                                                       signoff-14's byte for byte
 release-7   12d83a1     ``signoff run --release`` on route-14,        SIGNOFF PASS, 29 checks, nothing open
                         frozen level                                  (DRC 1,346 s)
+ci-16       bb0c693     ``.ci/run`` on a clean clone, empty HOME      passes in 16 min 58 s, at low
+                                                                      priority beside release-7
 ==========  ==========  ============================================  ======================================
 
 Records:

@@ -236,8 +236,8 @@ SG13G2 PDK is read from `$PDK_ROOT` and the platform views from
 The test command, which CI runs, is `.ci/run` (it calls `make ci`: the
 function checks of `signoff run` with coverage and mutants, the flow through
 global placement with its floorplan check, the four-state run with its bad
-case, and the early sign-off on the placed database; 16 min 12 s on a clean
-clone in run ci-14, at low priority beside a build). Other targets:
+case, and the early sign-off on the placed database; 16 min 58 s on a clean
+clone in run ci-16, at low priority beside a sign-off run). Other targets:
 
 | Target | Does |
 |---|---|
