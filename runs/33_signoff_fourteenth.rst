@@ -2,11 +2,12 @@
 Run signoff-14: tree trials, the slow-net move and sign-off of release 1.1
 ##############################################################################
 
-Run signoff-14 is the frozen and ECO levels of release 1.1 built from an
-empty build folder in a clean clone, at 8 threads a stage on this session's
-machine. Synthesis to placement ran at d0b3335. The clone was then moved
-to each trial commit of the tree stage below and, last, to 41d5067, where
-``make gds`` rebuilt every stage from the clock tree on. The stamps of
+Run signoff-14 is the frozen level of release 1.1 built from an empty
+build folder in a clean clone, at 8 threads a stage on this session's
+machine. Synthesis to placement ran at d0b3335. The clone was then moved to
+the tree stage trials 031c159 and 17cc503 below, whose builds were stopped,
+and last to 41d5067, where ``make gds`` rebuilt every stage from the clock
+tree on. The stamps of
 synthesis to placement matched at every commit, and ``5_place.odb`` is
 equal byte for byte to signoff-12's and signoff-13's.
 
@@ -21,9 +22,9 @@ of 41d5067 is that of signoff-13, and signoff-14's ``6_cts.odb`` and
 
 Run signoff-13's own clock report failed by outliers: the read registers
 of the boot SRAMs hang on bottom-level nets whose driver sits across an
-SRAM from them. Three changes to the tree stage were tried on signoff-14's
-placement and judged after detailed routing, on extracted parasitics at the
-slow corner, before any padding:
+SRAM from them. Two changes to the tree stage were built through detailed
+routing from signoff-14's placement (1baa33c in a copy of the build) and
+judged on extracted parasitics at the slow corner, before any padding:
 
 =========== ============================================= ============ ===============
 Commit      Tree stage                                    Latest sink  Registers over
@@ -41,7 +42,7 @@ On placement estimates 17cc503 had looked better (latest register 2.942 to
 031c159, also buffered nets of the macro tree and left boot2's SRAM pin at
 2.910 ns, 0.45 ns behind the register mean. The estimates do not see the
 routes round the SRAMs, and each buffer adds a stage to the subtree below
-it. All three were taken out again (6c72639), and the tree stage of
+it. All of them were taken out again (6c72639), and the tree stage of
 41d5067 is signoff-13's.
 
 2. Slow clock nets in the repair stage
@@ -97,7 +98,8 @@ signoff-frozen``) ended::
 
     SIGNOFF PASS tfe: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-DRC took 5,476 s beside the ECO build, LVS 1,578 s. The clone lies outside
+DRC took 5,476 s beside the ECO build and signoff-14's repair rounds, LVS
+1,578 s. The clone lies outside
 the project's parent folder, so the lock was not compared there. The
 figures it wrote to ``runs/signoff.csv`` are listed below.
 
@@ -145,23 +147,29 @@ and stopped in its second repair round::
     [ERROR RSZ-0074] Failed to build tree from global routes for pin '_173497_/Y'
     and net '_094476_' at grid (1306800, 1062000): found route to 1 pins, expected 2
 
-The net has three pins within 15 um. Its load ``rebuffer37763``, put in by
-the first round, has its input pin at x = 1,303.227 um, 0.027 um inside the
-global routing cell that starts at 1,303.2 um, and the resizer's tree from
-the global route does not reach it. Two scripted trials on the first
+The net has three pins within 15 um, and the resizer's tree from its
+global route reaches one of the two loads. One load, ``rebuffer37763``,
+was put in by the first round and has its input pin at x = 1,303.227 um,
+0.027 um inside the global routing cell that starts at 1,303.2 um. Which
+load the tree misses was not found. Two scripted trials on the first
 round's database gave the same error at the same net: global routing run
-again before the round, and guide boxes added on every pin's cell. The
+again before the round, and guide boxes added on every pin's cell. Moving
+that buffer by a site was not tried, since the sites on both sides are
+taken. The
 first round had ended at -0.361 ns of setup, so the second round cannot be
 left out. The ECO level of release 1.1 is therefore not built and not
 signed off. A lasting repair has to go into the repair stage, which is
 shared with the frozen level, and so needs a rebuild and sign-off of both.
+
+6. CI
+=====
 
 CI (``.ci/run``, clean clone of bb0c693, empty HOME) passes in 16 min
 58 s (ci-16). A first attempt that cleared the whole environment with
 ``env -i`` stopped at the four-state run for want of ``PDK_ROOT``, which
 the machine sets and CI keeps.
 
-6. Not done
+7. Not done
 ===========
 
 The ECO level, its own checks and its hand-off views. ``make signoff`` was
