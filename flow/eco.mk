@@ -62,13 +62,13 @@ $(ECO_DIR)/eco_route.odb: $(ECO_DIR)/eco_grt.odb $(ECO_INPUTS) eco/eco_route.tcl
 ECO_REPAIR_ENV := REPAIR_RULES=$(ECO_KIT)/IHP_rcx_patterns.rules REPAIR_BANNED=$(ECO_KIT)/banned_cells.txt
 
 $(ECO_DIR)/eco_repair.odb: $(ECO_DIR)/eco_route.odb $(ECO_INPUTS) $(ECO_KIT)/IHP_rcx_patterns.rules \
-                           flow/route_extract.tcl flow/route_repair.tcl flow/extract.tcl
+                           flow/route_extract.tcl flow/route_repair.tcl flow/extract.tcl eco/repair.tcl
 	@$(call eco_run,eco_extract,env $(ECO_REPAIR_ENV) REPAIR_START=$< $(OPENROAD) flow/route_extract.tcl)
-	@$(call eco_run,eco_repair,env $(ECO_REPAIR_ENV) REPAIR_START=$< REPAIR_OUT=eco_repair $(OPENROAD) flow/route_repair.tcl)
+	@$(call eco_run,eco_repair,env $(ECO_REPAIR_ENV) REPAIR_START=$< REPAIR_OUT=eco_repair $(OPENROAD) eco/repair.tcl)
 
-$(ECO_DIR)/final.odb: $(ECO_DIR)/eco_repair.odb
+$(ECO_DIR)/final.odb: $(ECO_DIR)/eco_repair.odb eco/repair.tcl
 	@$(call eco_run,eco_extract_2,env $(ECO_REPAIR_ENV) REPAIR_START=$< $(OPENROAD) flow/route_extract.tcl)
-	@$(call eco_run,eco_repair_2,env $(ECO_REPAIR_ENV) REPAIR_START=$< $(OPENROAD) flow/route_repair.tcl)
+	@$(call eco_run,eco_repair_2,env $(ECO_REPAIR_ENV) REPAIR_START=$< $(OPENROAD) eco/repair.tcl)
 
 $(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/final.odb
 
