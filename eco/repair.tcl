@@ -8,10 +8,16 @@
 # frozen flow's stage is then run unchanged.
 rename repair_timing flow_repair_timing
 
+# tee takes one command word, so the arguments are passed aside
+proc repair_timing_once {} {
+  flow_repair_timing {*}$::repair_timing_args
+}
+
 proc repair_timing {args} {
+  set ::repair_timing_args $args
   set log $::env(BUILD_DIR)/reports/repair_timing.log
   for {set attempt 0} {$attempt < 5} {incr attempt} {
-    if {![catch {tee -file $log flow_repair_timing {*}$args} message]} {
+    if {![catch {tee -file $log repair_timing_once} message]} {
       return
     }
     set handle [open $log]
