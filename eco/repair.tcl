@@ -3,9 +3,11 @@
 # ============================================================================
 
 # In route-14 the ECO's second round stopped in repair_timing with RSZ-0074,
-# where the resizer's tree from one net's global route missed a load. Such a
-# net is set dont_touch and the repair starts again, at most five times. The
-# frozen flow's stage is then run unchanged.
+# where the resizer's tree from one net's global route missed a load. The
+# rebuffering move builds that tree, so the repair then goes on without
+# rebuffering. Setting the net dont_touch instead only moved the error to
+# the next such net (two in one column of routing cells) and then to a pin
+# swap on the first (ODB-0372). The frozen flow's stage is run unchanged.
 rename repair_timing flow_repair_timing
 
 # tee takes one command word, so the arguments are passed aside
@@ -16,24 +18,15 @@ proc repair_timing_once {} {
 proc repair_timing {args} {
   set ::repair_timing_args $args
   set log $::env(BUILD_DIR)/reports/repair_timing.log
-  for {set attempt 0} {$attempt < 5} {incr attempt} {
-    if {![catch {tee -file $log repair_timing_once} message]} {
-      return
-    }
-    set handle [open $log]
-    set text [read $handle]
-    close $handle
-    if {$message ne "RSZ-0074" || ![regexp {RSZ-0074\][^\n]* and net '([^']+)'} $text -> name]} {
-      error $message
-    }
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} {
-      error "eco repair: no net $name"
-    }
-    $net setDoNotTouch 1
-    puts "eco repair: net $name set dont_touch after RSZ-0074"
+  if {![catch {tee -file $log repair_timing_once} message]} {
+    return
   }
-  error "eco repair: repair_timing stopped with RSZ-0074 $attempt times"
+  if {$message ne "RSZ-0074" || "-skip_buffering" in $args} {
+    error $message
+  }
+  puts "eco repair: repair_timing stopped with RSZ-0074, repaired again without rebuffering"
+  set ::repair_timing_args [concat $args -skip_buffering]
+  repair_timing_once
 }
 
 source $::env(FLOW_DIR)/route_repair.tcl
