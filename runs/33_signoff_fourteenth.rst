@@ -155,11 +155,47 @@ load the tree misses was not found. Two scripted trials on the first
 round's database gave the same error at the same net: global routing run
 again before the round, and guide boxes added on every pin's cell. Moving
 that buffer by a site was not tried, since the sites on both sides are
-taken. The
-first round had ended at -0.361 ns of setup, so the second round cannot be
-left out. The ECO level of release 1.1 is therefore not built and not
-signed off. A lasting repair has to go into the repair stage, which is
-shared with the frozen level, and so needs a rebuild and sign-off of both.
+taken. The first round had ended at -0.361 ns of setup, so the second
+round cannot be left out.
+
+The ECO's rounds now run the frozen flow's repair stage through
+``eco/repair.tcl`` (e0e5c41), which the frozen level does not use. Setting
+the net dont_touch (4c8458e, 0a5cd17) met a second such net in the same
+column of routing cells and then stopped a pin swap on the first
+(ODB-0372). After RSZ-0074 the wrapper repairs again without rebuffering,
+the move that builds those trees. The second round then ran to its end
+(the first round's database was touched so that ``make`` kept it, since
+the wrapper changes nothing where RSZ-0074 does not occur), but the path
+through ``_173497_`` is the one that needed the rebuffering::
+
+    route repair after: setup -0.180 ns, hold 0.101 ns, 8 electrical violations
+    Startpoint: u_scheduler.u_divider.quotient[2]$_DFFE_PP_
+    Endpoint: u_scheduler.start_second[30]$_DFFE_PP_
+
+``signoff run signoff/tfe_eco.toml`` on that database (``make
+eco-signoff``) fails electrical, slack and clocks::
+
+    FAIL  electrical   13 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 2 pins over; worst u_guard2.u_macro/A_DIN[58] 0.6335 ns (at most 0.5952)
+            fail capacitance/func/slow_1p08V_125C: 3 pins over; worst hold39079/X 337 fF (at most 300)
+    FAIL  slack        38 of 39 items passed
+            fail setup/func/slow_1p08V_125C: -0.1798 ns (at least 0), u_scheduler.u_divider.quotient[2]$_DFFE_PP_/Q to u_scheduler.start_second[30]$_DFFE_PP_/D; 4 of 22500 endpoints miss
+    FAIL  clocks       15 of 16 items passed
+            fail port_skew/func/slow_1p08V_125C/core_clk: 0.60274 ns (at most 0.5), u_tunnel.u_ingress.in_data[58]$_DFF_P_/CLK at 3.077, mean 2.475; 25 of 294 port registers over
+
+Design, size, structure, bench, placement, antenna, crossings, coverage,
+equivalence, parasitics, corners, grid, frozen, exceptions, constraints,
+SDC, macros, routing, power, LVS, gate simulation, IR drop and RTL checks
+pass. DRC and the mutant run had not ended at 17:15, when the run was
+stopped for the end of the session, so it has no verdict line and its
+power figure was not read. The ECO's own checks and hand-off views were
+not run.
+
+The ECO level of release 1.1 is therefore not signed off. Besides the path
+that lost its rebuffering, the late rules leave an SRAM input slew and two
+hold buffers over their limits and the ingress port registers 0.603 ns
+from the mean (the frozen level: 0.262 ns), which the ECO's repair and its
+moves of tree buffers do not yet handle for the gated tree.
 
 6. CI
 =====
@@ -172,6 +208,6 @@ the machine sets and CI keeps.
 7. Not done
 ===========
 
-The ECO level, its own checks and its hand-off views. ``make signoff`` was
-not run as one command: signoff-14's stages were made by ``make place``,
+A sign-off of the ECO level of release 1.1, its own checks and its hand-off
+views. ``make signoff`` was not run as one command: signoff-14's stages were made by ``make place``,
 ``make gds`` and the targets above, in one clean clone.

@@ -55,3 +55,4 @@ tree-14a,2026-12-25,17cc503,8_route,,,,,,,buffers for far loads of bottom-level 
 tree-14b,2026-12-25,1baa33c,8_route,,,,,,,as tree-14a with loads behind an SRAM counted far and a second buffer beside the SRAM; latest sink 2.988 ns and 263 registers over 2.6 ns; taken out
 route-14,2026-12-25,41d5067,final,0.252,0.000,0.100,0,0,1329703,repair stage of 41d5067 on signoff-13's stage files to 8_route; slow register pins moved to leaf buffers; SIGNOFF PASS 28 checks at the frozen level; own clock report 2.758 ns insertion and 0.548 ns skew; 40.875 mW; ECO stopped in its second repair round (RSZ-0074)
 signoff-14,2026-12-25,41d5067,final,0.252,0.000,0.100,0,0,1329703,clean clone; make place at d0b3335 then make gds at 41d5067; final.odb final.def final.v final.gds equal byte for byte to route-14's; own checks and bad cases pass; ECO not built
+route-14-eco,2026-12-25,e0e5c41,final,-0.180,-0.545,0.101,0,,,ECO of route-14 with eco/repair.tcl (repair again without rebuffering after RSZ-0074); sign-off fails electrical (SRAM input slew 0.634 ns; hold buffer 337 fF) slack (-0.1798 ns scheduler divider path) and clocks (port skew 0.603 ns)

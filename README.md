@@ -52,13 +52,15 @@ same databases with nothing open (run release-7). The sign-off itself was run on
 build of the same commit from signoff-13's stage files, whose final
 database, netlist and GDS are equal byte for byte to signoff-14's.
 
-The ECO level of release 1.1 is **not built**. Its second repair round
-stops with a resizer error (RSZ-0074) on one net whose new buffer has its
-input pin 0.027 um inside a global routing cell, and two scripted trials
-around it gave the same error (run record 33). A repair belongs in the
-repair stage, which the frozen level shares, so it needs both levels built
-and signed off again. Release 1.1 as a whole is therefore not signed off,
-and the power goal is met at the frozen level only.
+The ECO level of release 1.1 is **not signed off**. Its second repair
+round stopped with a resizer error (RSZ-0074) on one net of the
+scheduler's divider path. The ECO's rounds now repair again without
+rebuffering after that error (eco/repair.tcl, which the frozen level does
+not use), and the ECO level was built, but its sign-off fails setup
+(-0.180 ns on that path), an SRAM input slew (0.634 of 0.595 ns), two hold
+buffers' capacitance (337 of 300 fF) and port skew (0.603 of 0.5 ns) under
+the late rules (run record 33). Release 1.1 as a whole is therefore not
+signed off, and the power goal is judged at the frozen level only.
 
 A rebuild on one machine gives the same design. A second build of f48d0be
 (run rebuild-4) gave every stage file of both levels, through both GDS
@@ -76,7 +78,7 @@ databases, which equal signoff-14's.
 | Target | Limit | Release 1.1 | Release 1.0 | Run, commit (1.1) |
 |---|---|---|---|---|
 | Power on the sustained workload, frozen | <= 50.0 mW (goal) | 40.9 mW | 66.8 mW | signoff-14, 41d5067 |
-| Power on the sustained workload, ECO | <= 50.0 mW (goal) | **not built** (second repair round stops, RSZ-0074) | 67.8 mW | route-14, 41d5067 |
+| Power on the sustained workload, ECO | <= 50.0 mW (goal) | power check passes; figure not read (run stopped before its verdict) | 67.8 mW | route-14, e0e5c41 |
 | Power by group: clock tree, registers, logic, SRAMs | (figure) | 18.8, 20.9, 1.2, 0.08 mW | 27.4, 37.9, 1.3, 0.08 mW | signoff-14, 41d5067 |
 | Register power by unit: tunnel, scheduler, parser, register block | (figure) | 9.4, 0.95, 0.34, 0.73 mW (before the port mends) | 20.3, 4.7, 1.8, 1.7 mW | power-1, 19e9147 |
 | Setup and hold at sign-off | slack >= 0 | +0.252 ns, +0.100 ns (fast corner) | +0.215, +0.096 ns | signoff-14, 41d5067 |
@@ -98,7 +100,8 @@ databases, which equal signoff-14's.
 | `scan_en` timed in the shift mode | slack >= 0 | shift-mode setup +28.77 ns and hold +0.100 ns at sign-off | not timed | signoff-14, 41d5067 |
 | Scan shift through every chain | all chains | 17 chains flush; the bad netlists fail as expected | 17 chains | signoff-14, 41d5067 |
 | Four-state run, hand-off views | pass | pass, every bad input rejected | pass | signoff-14, 41d5067 |
-| Everything of the ECO level | as release 1.0 | not built | see below | |
+| ECO level: setup, slew and capacitance, port skew under the late rules | slack >= 0, limits, <= 0.5 ns | **-0.180 ns; SRAM input slew 0.634 ns, hold buffer 337 fF; 0.603 ns** | +0.194 ns; pass; 0.173 ns | route-14, e0e5c41 |
+| Everything else of the ECO level | as release 1.0 | LVS, gate simulation, IR drop, frozen checks and routing pass; DRC and mutants not finished; own checks not run | see below | |
 
 ## Release 1.0
 
@@ -152,10 +155,12 @@ Release 1.1 is open. Its RTL, bench and function checks are complete, and
 its frozen level is signed off (signoff-14, SIGNOFF PASS, every own check
 and hand-off view passing). These items remain open or weak:
 
-- The ECO level is not built: its second repair round stops with RSZ-0074
-  on one net (run record 33). Its sign-off, own checks, hand-off views and
-  power figure are missing, and doc/integration.rst and doc/eco.rst still
-  give release 1.0's databases. tb/pending lists it.
+- The ECO level is not signed off: after the resizer's RSZ-0074 its second
+  repair round goes on without rebuffering, and sign-off fails setup
+  (-0.180 ns), an SRAM input slew, two hold buffers' capacitance and port
+  skew under the late rules (run record 33). Its own checks and hand-off
+  views were not run, and doc/integration.rst and doc/eco.rst still give
+  release 1.0's databases. tb/pending lists it.
 - `make signoff` was not run as one command for signoff-14. Its stages
   were made by `make place`, `make gds` and the sign-off targets in one
   clean clone, and the sign-off ran on route-14's equal databases.
