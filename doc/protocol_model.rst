@@ -258,9 +258,10 @@ given for them is the behaviour they prevent.
 The commit and the release of an emitted slot are applied beside the selected
 operation, so every decision of the pipeline model meets a commit or a
 finished readout of the same cycle on the registered state. The column wait
-can only expire in a pointer decision, which is taken only once reassembly
-has taken the previous descriptor, so ``bb_tready`` back-pressure never runs
-the wait out.
+counts only cycles in which reassembly holds no descriptor, neither one not
+yet taken nor one being read out, so it can only expire in a pointer decision
+taken after the previous readout has ended, and ``bb_tready`` back-pressure
+never runs the wait out.
 
 ==============================================================================
 Results

@@ -389,7 +389,7 @@ of these holds:
   wait applies also when parity is present but later SNs of the column have
   not arrived, so that a second loss cannot stop the stream. Cycles in which
   reassembly holds the pointer are not counted, that is while its last
-  descriptor has not been taken or three of its descriptors are still being
+  descriptor has not been taken or any of its descriptors is still being
   read out. ``bb_tready`` back-pressure therefore never runs the wait out.
 * A resynchronisation is draining the slots.
 

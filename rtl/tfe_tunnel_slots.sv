@@ -587,12 +587,14 @@ module tfe_tunnel_slots (
   // Column wait timer
   // ---------------------------------------------------------------------------
 
-  // The wait stands still while reassembly holds the pointer's descriptors
-  // (bb_tready back-pressure), because the parity it waits for may be held
-  // behind that same output.
+  // The wait stands still while reassembly holds any of the pointer's
+  // descriptors: one not yet taken, or one whose reads are still being
+  // issued. Under bb_tready back-pressure the slots being read out stay
+  // full, and the packets and parity that the pointer waits for can be held
+  // behind them at the ingress.
   logic output_held;
 
-  assign output_held = emit_valid | (action_count >= 3'd3);
+  assign output_held = emit_valid | (action_count != 3'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
