@@ -246,6 +246,9 @@ class Stream:
     def tunnel_lines(self):
         return self.lines + [(OP_END, 0, 0)]
 
+    def baseband_words(self):
+        return sum(len(tm.words_of(payload)) for _, payload in self.reassembly.baseband)
+
     def counters(self):
         return self.model.counters
 
@@ -914,7 +917,7 @@ def run_stream():
     rebuilt = source.group(sizes_of(rng, 1, 256, 512))
     a_records += rebuilt + source.group(sizes_of(rng, 1, 128, 512))
     stream.send_all(a_records[:14])
-    stall_at = sum(len(tm.words_of(payload)) for _, payload in stream.reassembly.baseband)
+    stalls = [(stream.baseband_words(), 3 * wait)]
     stream.send_all(a_records[14:], skip=[5678])
     for c in range(4):
         stream.send(source.parity(5664 + c))
@@ -931,13 +934,38 @@ def run_stream():
     if source.sn != 5696:
         raise tm.ModelError("stream does not reach matrix C")
     stream.send_all(source.group(sizes_of(rng, 16, 128, 384)))
-    drain_stall_at = sum(len(tm.words_of(payload)) for _, payload in stream.reassembly.baseband) - 14
+    stalls.append((stream.baseband_words() - 14, 400))
     source.skip_to(source.sn + 48)
     stream.send_all(source.group(sizes_of(rng, 8, 128, 384)))
     stream.idle(300)
 
-    params = [wait, stall_at, 13197] + [low << 8 | high for low, high in segments]
-    params += [drain_stall_at, 400]
+    # Matrix D in order with its parity, then matrix E with row 0 of column 0
+    # lost and column 0's parity sent last. bb_tready is held low for three
+    # column waits from the first bb_ word of D's last packet, and in the
+    # second pair from that of the packet before it, so that one or two
+    # descriptors are out while the pointer waits at E's loss. E's last row
+    # and parity queue at the ingress behind the D slots being read out.
+    source.align(stream, rng)
+    for held in (15, 14):
+        first = source.sn
+        sizes = sizes_of(rng, 16, 128, 384)
+        d_records = source.group(sizes[:held])
+        for size in sizes[held:]:
+            d_records += source.group([size])
+        stream.send_all(d_records[:held])
+        stalls.append((stream.baseband_words(), 3 * wait))
+        stream.send_all(d_records[held:])
+        for c in range(4):
+            stream.send(source.parity(first + c))
+        second = source.sn
+        stream.send_all(source.group(sizes_of(rng, 16, 128, 384)), skip=[second])
+        for c in (1, 2, 3, 0):
+            stream.send(source.parity(second + c))
+    stream.send_all(source.group(sizes_of(rng, 4, 128, 384)))
+    stream.idle(300)
+
+    params = [wait] + [low << 8 | high for low, high in segments]
+    params += [value for stall in stalls for value in stall]
     write_case("stream", stream, stream.counter_blocks(), params=params)
 
 
