@@ -54,6 +54,8 @@ export MACRO_OUTPUT_BUFFER    := sg13g2_buf_2
 # A load pin still over its antenna ratio after the diode rounds gets this
 # buffer, whose larger gate takes the long wire
 export ANTENNA_BUFFER         := sg13g2_buf_8
+# Splits the wire of a driver over its limit that has no larger drive
+export SPLIT_BUFFER           := sg13g2_buf_4
 export MACRO_OUTPUT_LOAD      := 48
 # Drivers this close to their capacitance limit are sized up, in %
 export DRIVER_LOAD_MARGIN     := 5
@@ -105,7 +107,7 @@ $(STAMPS)/route: $(B)/7_grt.odb FORCE
 $(STAMPS)/repair: $(B)/8_route.odb FORCE
 	@$(STAMP) $@ --files $< flow/route_extract.tcl flow/route_repair.tcl flow/extract.tcl flow/clock_pad.tcl $(PLACE_FILES) $(SDC_FILE) \
 	  $(PLATFORM_DIR)/IHP_rcx_patterns.rules \
-	  --vars $(PLACE_VARS) PLACE_DONT_USE ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN TNS_END_PERCENT CLOCK_SPLIT_DISTANCE CTS_CLUSTER_SIZE CTS_LEAF_BUFFER \
+	  --vars $(PLACE_VARS) PLACE_DONT_USE ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN TNS_END_PERCENT CLOCK_SPLIT_DISTANCE CTS_CLUSTER_SIZE CTS_LEAF_BUFFER SPLIT_BUFFER \
 	  CTS_MIN_LAYER $(ROUTE_VARS) FILL_CELLS DRT_END_ITERATION
 
 $(STAMPS)/gds: $(B)/final.def FORCE

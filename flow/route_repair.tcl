@@ -187,15 +187,13 @@ foreach line [split [read $handle] "\n"] {
     error "route repair: no instance $name"
   }
   set net [[$inst findITerm $pin] getNet]
-  if {[[$inst getMaster] isBlock]} {
-    if {[[$inst findITerm $pin] isOutputSignal]} {
-      dict set macro_outputs [list $name $pin] $net
-    }
+  if {[[$inst getMaster] isBlock] && [[$inst findITerm $pin] isOutputSignal]} {
+    dict set macro_outputs [list $name $pin] $net
     continue
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      dict set drivers [[$iterm getInst] getName] 1
+      dict set drivers [[$iterm getInst] getName] [$net getName]
     }
   }
 }
@@ -237,7 +235,7 @@ foreach sta_net [get_nets *] {
       continue
     }
     if {$load > (1.0 - $::env(DRIVER_LOAD_MARGIN) / 100.0) * [dict get $cap_limits $key]} {
-      dict set drivers [$inst getName] 1
+      dict set drivers [$inst getName] ""
       incr near
     }
   }
@@ -245,15 +243,59 @@ foreach sta_net [get_nets *] {
 puts "route repair: $near drivers within $::env(DRIVER_LOAD_MARGIN)% of their capacitance limit"
 
 set upsized 0
-foreach name [dict keys $drivers] {
+set unsized {}
+dict for {name net_name} $drivers {
   set inst [$block findInst $name]
   set larger [next_drive [[$inst getMaster] getName]]
-  if {$larger ne "" && ![string match clk* $name]} {
+  if {[string match clk* $name]} {
+    continue
+  }
+  if {$larger ne ""} {
     replace_cell $name $larger
     incr upsized
+  } elseif {$net_name ne ""} {
+    dict set unsized $name $net_name
   }
 }
 puts "route repair: [dict size $drivers] drivers over a limit, $upsized sized up"
+
+# A driver over its limit that has no larger drive, such as the delay cell
+# of a hold repair at the end of a long wire, gets a buffer halfway to the
+# centre of its loads
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+dict for {name net_name} $unsized {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      lassign [cell_centre [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  lassign [cell_centre [$block findInst $name]] x y
+  set x [expr {($x + $sum_x / [llength $loads]) / 2.0 / $dbu}]
+  set y [expr {($y + $sum_y / [llength $loads]) / 2.0 / $dbu}]
+  incr split
+  insert_buffer -buffer_cell $::env(SPLIT_BUFFER) -net $net_name -load_pins $loads -location [list $x $y] \
+    -buffer_name split_buffer_$split -net_name split_net_$split
+}
+puts "route repair: [dict size $unsized] drivers over a limit without a larger drive, $split buffered"
 
 # An SRAM output whose load passes MACRO_OUTPUT_LOAD gets a buffer at the
 # pin. Each round routes every SRAM net afresh, and in runs route-6 and
