@@ -58,6 +58,7 @@ proc update_parasitics {label} {
     return "placement estimate"
   }
   extract_corners $eco_kit/IHP_rcx_patterns.rules $reports_dir/eco_$label.spef
+  read_corners $reports_dir/eco_$label.spef
   return "extracted with the late rules, $routed nets"
 }
 
@@ -102,6 +103,147 @@ proc count_touched_nets {} {
 
 set before_source [update_parasitics before]
 report_stage before $before_source
+
+# ----------------------------------------------------------------------------
+# Clock padding under the late rules
+# ----------------------------------------------------------------------------
+# The frozen flow padded early subtrees up to its latest sink. Under the late
+# rules a subtree routed round an SRAM comes later by more than the rest: in
+# route-14's ECO the ingress port registers above the parity SRAM arrived
+# 0.6 ns after the register mean, 0.41 ns of it in pads on their way. From
+# the root down, a pad is removed where every register below it still
+# arrives at or after the mean without it, and no SRAM clock pin lies below.
+proc rise_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> scene clock]} {
+      continue
+    }
+    if {$scene ne "slow" || $clock ne "core_clk"} {
+      continue
+    }
+    set time [sta::time_sta_ui [$path arrival]]
+    set found [expr {$found eq "" ? $time : max($found, $time)}]
+  }
+  $paths finish
+  return $found
+}
+
+proc iterm_arrival {iterm} {
+  return [rise_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+}
+
+# Input pins on a tree buffer's output net. The tree's dummy loads drive
+# nothing.
+proc tree_loads {inst} {
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+    return {}
+  }
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Earliest and latest register below a tree cell, and whether an SRAM is
+proc subtree_span {inst} {
+  global subtree
+  set name [$inst getName]
+  if {[dict exists $subtree $name]} {
+    return [dict get $subtree $name]
+  }
+  set earliest ""
+  set latest ""
+  set sram 0
+  foreach iterm [tree_loads $inst] {
+    set load [$iterm getInst]
+    if {[[$load getMaster] isBlock]} {
+      set sram 1
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      set low [iterm_arrival $iterm]
+      set high $low
+    } elseif {[llength [tree_loads $load]]} {
+      lassign [subtree_span $load] low high below
+      set sram [expr {$sram || $below}]
+    } else {
+      continue
+    }
+    if {$low eq ""} {
+      set sram 1
+      continue
+    }
+    set earliest [expr {$earliest eq "" ? $low : min($earliest, $low)}]
+    set latest [expr {$latest eq "" ? $high : max($latest, $high)}]
+  }
+  dict set subtree $name [list $earliest $latest $sram]
+  return [list $earliest $latest $sram]
+}
+
+proc unpad {inst removed} {
+  global subtree register_mean unpadded
+  set name [$inst getName]
+  lassign [subtree_span $inst] earliest latest sram
+  if {$earliest eq "" || $sram} {
+    return
+  }
+  if {[string match clock_pad* $name]} {
+    set delay [expr {[iterm_arrival [$inst findITerm X]] - [iterm_arrival [$inst findITerm A]]}]
+    if {$earliest - $removed - $delay >= $register_mean} {
+      lappend unpadded [list $name $delay [expr {$latest - $removed}]]
+      set removed [expr {$removed + $delay}]
+    }
+  }
+  foreach iterm [tree_loads $inst] {
+    if {[llength [tree_loads [$iterm getInst]]]} {
+      unpad [$iterm getInst] $removed
+    }
+  }
+}
+
+sta::worst_slack_cmd max
+set sinks {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock] || [string match *lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set time [rise_arrival $pin]
+  if {$time ne ""} {
+    lappend sinks $time
+  }
+}
+if {![llength $sinks]} {
+  error "eco: no register clock arrival found"
+}
+set register_mean [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks]}]
+set register_root [$block findInst clkbuf_regs_0_core_clk]
+if {$register_root eq "NULL"} {
+  error "eco: no register tree root clkbuf_regs_0_core_clk"
+}
+set subtree {}
+set unpadded {}
+unpad $register_root 0.0
+set pad_report [open $reports_dir/eco_clock_pads.txt w]
+puts $pad_report [format "register mean %.3f ns (slow corner, late rules)" $register_mean]
+foreach entry $unpadded {
+  lassign $entry name delay latest
+  puts $pad_report [format "%-24s %.3f ns removed, latest register below it at %.3f ns" $name $delay $latest]
+}
+close $pad_report
+set removed_pads [lmap entry $unpadded {lindex $entry 0}]
+if {[llength $removed_pads]} {
+  remove_buffers {*}$removed_pads
+}
+puts "eco: [llength $removed_pads] clock pads removed, listed in $reports_dir/eco_clock_pads.txt"
 
 set start_place {}
 foreach inst [$block getInsts] {
@@ -346,6 +488,7 @@ while {[llength $queue]} {
 }
 
 set moved_buffers {}
+set repeaters {}
 set move_report [open $reports_dir/eco_clock_moves.txt w]
 foreach net [lreverse $tree_nets] {
   set driver [[$net getFirstOutput] getInst]
@@ -353,7 +496,7 @@ foreach net [lreverse $tree_nets] {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend loads [cell_center [$iterm getInst]]
+      lappend loads [concat [cell_center [$iterm getInst]] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
   }
 
@@ -369,7 +512,7 @@ foreach net [lreverse $tree_nets] {
         lappend across $load
       }
     }
-    if {2 * [llength $across] <= [llength $loads]} {
+    if {![llength $across]} {
       continue
     }
     set target_x [expr {[tcl::mathop::+ {*}[lmap load $across {lindex $load 0}]] / [llength $across]}]
@@ -384,10 +527,19 @@ foreach net [lreverse $tree_nets] {
       set length [expr {abs($driver_x - $end) + abs($end - $target_x) - abs($driver_x - $target_x)}]
       if {$detour eq "" || $length < $detour} {
         set detour $length
+        set way_round [list $end [expr {($y0 + $y1) / 2}]]
       }
     }
     if {$detour eq "" || $detour < $detour_limit} {
       continue
+    }
+
+    # A minority of loads across keeps its driver and gets a repeater
+    if {2 * [llength $across] <= [llength $loads]} {
+      dict set repeaters [$net getName] [list [lmap load $across {lindex $load 2}] $way_round]
+      puts $move_report [format "%-32s %d of %d loads across %-18s detour %5.0f um, repeated" \
+        [$driver getName] [llength $across] [llength $loads] $macro_name [expr {$detour / double($units)}]]
+      break
     }
 
     if {$driver_y < $y0} {
@@ -398,6 +550,7 @@ foreach net [lreverse $tree_nets] {
     set box [$driver getBBox]
     $driver setLocation [expr {int($target_x - [$box getDX] / 2)}] [expr {int($target_y - [$box getDY] / 2)}]
     lappend moved_buffers [$driver getName]
+    dict set moved_way [$driver getName] $way_round
     puts $move_report [format "%-32s %d of %d loads across %-18s detour %5.0f um, %.1f %.1f -> %.1f %.1f um" \
       [$driver getName] [llength $across] [llength $loads] $macro_name [expr {$detour / double($units)}] \
       [expr {$driver_x / double($units)}] [expr {$driver_y / double($units)}] \
@@ -405,17 +558,56 @@ foreach net [lreverse $tree_nets] {
     break
   }
 }
+
+# The tree net above the moved buffers now goes round the SRAM. Under the
+# late rules such a net's far end had a slew of 0.65 ns in route-14's ECO,
+# and the subtree came 0.6 ns after the register mean. A repeater at the
+# SRAM's end drives the loads across, the moved buffers of each such net
+# whose own driver stayed, and the far loads of a net that kept its driver.
+foreach name $moved_buffers {
+  set parent [[[$block findInst $name] findITerm A] getNet]
+  if {[[[$parent getFirstOutput] getInst] getName] in $moved_buffers} {
+    continue
+  }
+  set pins [list $name/A]
+  if {[dict exists $repeaters [$parent getName]]} {
+    set pins [concat [lindex [dict get $repeaters [$parent getName]] 0] $pins]
+  }
+  dict set repeaters [$parent getName] [list [lsort -unique $pins] [dict get $moved_way $name]]
+}
+set repeated {}
+dict for {parent_name group} $repeaters {
+  lassign $group pins way
+  lassign $way x y
+  set parent [$block findNet $parent_name]
+  set count [expr {[llength $repeated] + 1}]
+  insert_buffer -buffer_cell $::env(ECO_CLOCK_REPEATER) -net $parent_name -load_pins $pins \
+    -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+    -buffer_name eco_clock_repeater_$count -net_name eco_clock_repeater_net_$count
+
+  # insert_buffer may number the names it is given
+  lassign [split [lindex $pins 0] /] load_name load_pin
+  set net [[[$block findInst $load_name] findITerm $load_pin] getNet]
+  set repeater [[$net getFirstOutput] getInst]
+  $net setSigType CLOCK
+  if {[$parent getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule [$parent getNonDefaultRule]
+  }
+  lappend repeated [$repeater getName]
+  puts $move_report [format "%-32s drives %s, at %.1f %.1f um" [$repeater getName] [join $pins " "] \
+    [expr {$x / double($units)}] [expr {$y / double($units)}]]
+}
 close $move_report
 set except_report [open $reports_dir/eco_frozen_except.txt a]
-foreach name $moved_buffers {
+foreach name [concat $removed_pads $moved_buffers $repeated] {
   puts $except_report $name
 }
 close $except_report
-puts "eco: [llength $moved_buffers] register tree buffers moved across an SRAM, listed in $reports_dir/eco_clock_moves.txt"
+puts "eco: [llength $moved_buffers] register tree buffers moved across an SRAM and [llength $repeated] repeaters added, listed in $reports_dir/eco_clock_moves.txt"
 
 # The legaliser holds the start's cells in place, but not the moved buffers
 set reference $start_place
-foreach name $moved_buffers {
+foreach name [concat $moved_buffers $repeated] {
   dict set reference $name [list moved]
 }
 legalise $reference

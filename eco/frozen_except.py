@@ -2,7 +2,7 @@
 # ============================================================================
 # frozen_except.py : ECO change list as a sign-off include
 # ============================================================================
-"""Run as: python3 eco/frozen_except.py --list eco_frozen_except.txt --out frozen_except.toml"""
+"""Run as: python3 eco/frozen_except.py --list LIST... --out frozen_except.toml"""
 
 import argparse
 import json
@@ -11,21 +11,23 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--list", required=True)
+    parser.add_argument("--list", required=True, nargs="+")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
-    with open(options.list) as handle:
-        names = [line.strip() for line in handle if line.strip()]
+    names = []
+    for path in options.list:
+        with open(path) as handle:
+            names += [line.strip() for line in handle if line.strip()]
     if len(set(names)) != len(names):
-        print(f"frozen_except: {options.list} names an instance twice")
+        print(f"frozen_except: {' '.join(options.list)} name an instance twice")
         return 1
 
     lines = [
         "# " + "=" * 76,
         "# frozen_except.toml : registers and clock buffers that the ECO changes",
         "# " + "=" * 76,
-        f"# Written by eco/frozen_except.py from {options.list}",
+        f"# Written by eco/frozen_except.py from {' '.join(options.list)}",
         "",
         "[frozen]",
         "except = [",

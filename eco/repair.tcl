@@ -2,12 +2,12 @@
 # repair.tcl : the repair stage for the ECO, past resizer route errors
 # ============================================================================
 
-# In route-14 the ECO's second round stopped in repair_timing with RSZ-0074,
-# where the resizer's tree from one net's global route missed a load. The
-# rebuffering move builds that tree, so the repair then goes on without
-# rebuffering. Setting the net dont_touch instead only moved the error to
-# the next such net (two in one column of routing cells) and then to a pin
-# swap on the first (ODB-0372). The frozen flow's stage is run unchanged.
+# repair_timing can stop with RSZ-0074 where the resizer's tree from a net's
+# global route misses a load. In route-14's ECO it met one divider net after
+# another in the second round: with each net set dont_touch it stopped on
+# the next, ten times, and on placement estimates the repair reached no
+# better than without rebuffering. The repair then goes on without
+# rebuffering. The frozen flow's stage is run unchanged.
 rename repair_timing flow_repair_timing
 
 # tee takes one command word, so the arguments are passed aside
@@ -16,17 +16,111 @@ proc repair_timing_once {} {
 }
 
 proc repair_timing {args} {
+  if {"-setup" in $args} {
+    useful_skew
+  }
   set ::repair_timing_args $args
   set log $::env(BUILD_DIR)/reports/repair_timing.log
-  if {![catch {tee -file $log repair_timing_once} message]} {
-    return
+  if {[catch {tee -file $log repair_timing_once} message]} {
+    if {$message ne "RSZ-0074" || "-skip_buffering" in $args} {
+      error $message
+    }
+    puts "eco repair: repair_timing stopped with RSZ-0074, repaired again without rebuffering"
+    set ::repair_timing_args [concat $args -skip_buffering]
+    repair_timing_once
   }
-  if {$message ne "RSZ-0074" || "-skip_buffering" in $args} {
-    error $message
+}
+
+# ----------------------------------------------------------------------------
+# Useful skew
+# ----------------------------------------------------------------------------
+# Under the late kit the scheduler's divider feeds start_second through a
+# chain of about 60 gates, which sizing could not bring within 0.18 ns in
+# route-14's ECO. Before the setup repair, on the extracted parasitics, a
+# capture leaf whose registers miss the setup margin is delayed by the
+# frozen flow's clock pads, as far as the paths that its registers launch
+# allow. The resizer's own estimate after its changes read +0.2 ns where the
+# routed design had -0.18 ns, so the padding is not judged on it. Hold is
+# repaired after it.
+source $::env(FLOW_DIR)/clock_pad.tcl
+set pad_count 0
+
+proc useful_skew {} {
+  set block [ord::get_db_block]
+  set margin $::env(ROUTE_SETUP_MARGIN)
+  set out [expr {[info exists ::env(REPAIR_OUT)] ? $::env(REPAIR_OUT) : "final"}]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
   }
-  puts "eco repair: repair_timing stopped with RSZ-0074, repaired again without rebuffering"
-  set ::repair_timing_args [concat $args -skip_buffering]
-  repair_timing_once
+
+  # A padded leaf's registers stay within ECO_SKEW_ROOM of the register mean
+  sta::worst_slack_cmd max
+  set sinks {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {![$master isBlock] && ![string match *lgcp* [$master getName]]} {
+      set time [pad_latency $pin]
+      if {$time ne ""} {
+        lappend sinks $time
+      }
+    }
+  }
+  if {![llength $sinks]} {
+    error "eco repair: no register clock arrival found"
+  }
+  set ceiling [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks] + $::env(ECO_SKEW_ROOM)}]
+
+  # Worst setup slack at the registers of each capture leaf
+  set leaves {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    set inst [sta::sta_to_db_inst [[$end pin] instance]]
+    set clock [$inst findITerm CLK]
+    if {[[$inst getMaster] isBlock] || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set leaf [[[$clock getNet] getFirstOutput] getInst]
+    if {[pad_input $leaf] eq "" || [[$leaf getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set slack [sta::time_sta_ui [$end slack]]
+    if {![dict exists $leaves [$leaf getName]] || $slack < [dict get $leaves [$leaf getName]]} {
+      dict set leaves [$leaf getName] $slack
+    }
+  }
+
+  set report [open $::reports_dir/eco_useful_skew_$out.txt w]
+  puts $report [format "register mean plus room %.3f ns" $ceiling]
+  dict for {name worst} $leaves {
+    set leaf [$block findInst $name]
+    set pins {}
+    set latest 0.0
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set pin [get_pins [[$iterm getInst] getName]/CLK]
+        lappend pins $pin
+        set latest [expr {max($latest, [pad_latency $pin])}]
+      }
+    }
+    set room 0.0
+    foreach end [find_timing_paths -from $pins -path_delay max -group_path_count 1] {
+      set room [expr {min([sta::time_sta_ui [$end slack]] - $margin, $ceiling - $latest)}]
+    }
+    set need [expr {$margin - $worst}]
+    set added [pad_node $name $need $room]
+    puts $report [format "%-44s slack %7.3f ns, launch room %7.3f ns, padded %.3f ns" $name $worst $room $added]
+  }
+  close $report
+
+  set pads [open $::reports_dir/eco_useful_skew_pads_$out.txt w]
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      puts $pads [$inst getName]
+    }
+  }
+  close $pads
+  puts [format "eco repair: %d capture leaves below the setup margin, setup %s ns after padding" \
+    [dict size $leaves] [sta::format_time [sta::worst_slack_cmd max] 3]]
 }
 
 source $::env(FLOW_DIR)/route_repair.tcl

@@ -11,12 +11,19 @@ ECO_REPORTS  := $(ECO_DIR)/reports
 # A register tree buffer whose loads would be routed further than this (um)
 # round an SRAM is moved across it
 ECO_MOVE_DETOUR := 500
+# Drives the loads across an SRAM from the SRAM's end
+ECO_CLOCK_REPEATER := sg13g2_buf_16
+# A capture leaf padded for setup stays within this of the register mean
+# (ns), below the port skew limit of 0.5 ns and the clock report's skew
+# target of 0.6 ns
+ECO_SKEW_ROOM := 0.25
 
 CHECK_BANNED := openroad -no_init -no_splash -exit -python eco/check_banned.py \
                 --banned $(ECO_KIT)/banned_cells.txt
 CHECK_NAMES  := python3 eco/check_names.py
 ECO_ENV      := env BUILD_DIR=$(ECO_DIR) ECO_START=$(ECO_START) ECO_KIT=$(ECO_KIT) \
-                RC_TCL=$(ECO_KIT)/setRC.tcl ECO_MOVE_DETOUR=$(ECO_MOVE_DETOUR)
+                RC_TCL=$(ECO_KIT)/setRC.tcl ECO_MOVE_DETOUR=$(ECO_MOVE_DETOUR) \
+                ECO_CLOCK_REPEATER=$(ECO_CLOCK_REPEATER) ECO_SKEW_ROOM=$(ECO_SKEW_ROOM)
 
 # Runs an ECO step into its log and shows the end of the log when it fails
 eco_run = mkdir -p $(ECO_LOGS) && { /usr/bin/time -f "$(1) %e s %M kB" $(ECO_ENV) $(2) > $(ECO_LOGS)/$(1).log 2>&1 \
@@ -98,8 +105,15 @@ eco-check: $(ECO_DIR)/final.odb $(ECO_DIR)/final.v
 # ----------------------------------------------------------------------------
 # The [frozen] except list follows the registers behind the remapped cells,
 # which the ECO lists, so the configuration includes it from the build
-$(ECO_DIR)/frozen_except.toml: $(ECO_REPORTS)/eco_frozen_except.txt eco/frozen_except.py
-	python3 eco/frozen_except.py --list $< --out $@
+# and the clock pads of the repair rounds
+ECO_CHANGES := $(ECO_REPORTS)/eco_frozen_except.txt $(ECO_REPORTS)/eco_useful_skew_pads_eco_repair.txt \
+               $(ECO_REPORTS)/eco_useful_skew_pads_final.txt
+
+$(ECO_REPORTS)/eco_useful_skew_pads_eco_repair.txt: $(ECO_DIR)/eco_repair.odb
+$(ECO_REPORTS)/eco_useful_skew_pads_final.txt: $(ECO_DIR)/final.odb
+
+$(ECO_DIR)/frozen_except.toml: $(ECO_CHANGES) eco/frozen_except.py
+	python3 eco/frozen_except.py --list $(ECO_CHANGES) --out $@
 
 # The project's own clock report, utilisation check and scan shift
 # simulation on the ECO database, with the late rules. Each is a target of
