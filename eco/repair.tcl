@@ -54,7 +54,9 @@ proc useful_skew {} {
     dict set before [$inst getName] 1
   }
 
-  # A padded leaf's registers stay within ECO_SKEW_ROOM of the register mean
+  # A padded leaf's registers stay within ECO_SKEW_ROOM of the register mean,
+  # or at most as late as the latest register, so that neither the port skew
+  # nor the tree's skew grows
   sta::worst_slack_cmd max
   set sinks {}
   foreach pin [all_registers -clock core_clk -clock_pins] {
@@ -69,7 +71,8 @@ proc useful_skew {} {
   if {![llength $sinks]} {
     error "eco repair: no register clock arrival found"
   }
-  set ceiling [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks] + $::env(ECO_SKEW_ROOM)}]
+  set ceiling [expr {max([tcl::mathop::+ {*}$sinks] / [llength $sinks] + $::env(ECO_SKEW_ROOM), \
+    [tcl::mathfunc::max {*}$sinks])}]
 
   # Worst setup slack at the registers of each capture leaf
   set leaves {}
@@ -90,7 +93,7 @@ proc useful_skew {} {
   }
 
   set report [open $::reports_dir/eco_useful_skew_$out.txt w]
-  puts $report [format "register mean plus room %.3f ns" $ceiling]
+  puts $report [format "latest arrival allowed %.3f ns" $ceiling]
   dict for {name worst} $leaves {
     set leaf [$block findInst $name]
     set pins {}

@@ -14,8 +14,8 @@ ECO_MOVE_DETOUR := 500
 # Drives the loads across an SRAM from the SRAM's end
 ECO_CLOCK_REPEATER := sg13g2_buf_16
 # A capture leaf padded for setup stays within this of the register mean
-# (ns), below the port skew limit of 0.5 ns and the clock report's skew
-# target of 0.6 ns
+# (ns), or at most as late as the latest register, so that neither the port
+# skew (limit 0.5 ns) nor the tree's skew (target 0.6 ns) grows
 ECO_SKEW_ROOM := 0.25
 
 CHECK_BANNED := openroad -no_init -no_splash -exit -python eco/check_banned.py \
