@@ -156,20 +156,24 @@ two rounds       ``flow/route_repair.tcl``    ``final.odb``, ``final.def``,
                                               ``final.v``
 ================ ============================ =================================
 
-``eco.tcl`` extracts the frozen design with the late rules (timing before),
-removes the fill, swaps every banned instance in place, remaps every
-``sg13g2_a221oi_1`` and legalises. It then moves the register tree buffers
-that the tree builder placed across an SRAM from most of their loads (see
-`Tree buffers across an SRAM`_). It repairs slew, capacitance, setup and hold
-on placement estimates with allowed cells, destroys every signal wire and
-routes the whole design globally. ``eco_route.tcl`` places the fill and
-routes in detail, with up to three antenna rounds, each with the fill taken
-out so that the diodes find free sites. The final repair is the frozen flow's
-own repair stage, run with the late rules and the banned cells: the routed
-design is extracted in a session of its own, repaired on those parasitics,
-and only the changed nets are routed again. The rerouting leaves a few new
-misses, so a second round follows on a fresh extraction. ``final.odb`` is
-written only from a clean route.
+``eco.tcl`` extracts the frozen design with the late rules and times it on
+those parasitics (timing before). It removes the clock pads that the late
+rules no longer need (see `Clock pads`_), removes the fill, swaps every
+banned instance in place, remaps every ``sg13g2_a221oi_1`` and legalises.
+It then moves the register tree buffers that the tree builder placed across
+an SRAM from most of their loads, and gives the far loads of the nets that
+still go round an SRAM a repeater (see `Tree nets across an SRAM`_). It
+repairs slew, capacitance, setup and hold on placement estimates with
+allowed cells, destroys every signal wire and routes the whole design
+globally. ``eco_route.tcl`` places the fill and routes in detail, with up to
+three antenna rounds, each with the fill taken out so that the diodes find
+free sites. The final repair is the frozen flow's own repair stage, run
+through ``eco/repair.tcl`` with the late rules and the banned cells: the
+routed design is extracted in a session of its own, capture clocks are
+padded where setup needs it (see `Useful skew`_), the design is repaired on
+those parasitics, and only the changed nets are routed again. The rerouting
+leaves a few new misses, so a second round follows on a fresh extraction.
+``final.odb`` is written only from a clean route.
 
 Every net is routed afresh in the second step, because the swap changes the
 pins of about 69,000 of the 73,000 nets. Where old wires were kept beside
@@ -204,48 +208,99 @@ Repair cells                    Buffers, resized cells and hold cells of the
 SRAMs, pins and the clock cells that the ECO does not move keep the frozen
 placement.
 
-Tree buffers across an SRAM
----------------------------
+Clock pads
+----------
+
+The frozen flow pads early subtrees of the register tree until every
+register is within 0.42 ns of the latest sink, and the latest sinks are
+those behind tree nets routed round an SRAM. Under the late rules such a
+net gains more delay than the rest of the tree, so some of the pads it
+justified push registers later than they need to be. ``eco.tcl`` walks the
+register tree from its root on the late-rule extraction and removes a pad
+where every register below it still arrives at or after the register mean
+without it, counting the pads already removed above it, and where no SRAM
+clock pin lies below it. The pads removed are written to
+``build/tfe_eco/reports/eco_clock_pads.txt``.
+
+Tree nets across an SRAM
+------------------------
 
 An SRAM blocks Metal1 to Metal4, and Metal5 runs horizontally, so a clock
 net whose driver and loads lie on opposite sides of an SRAM, within its
 width, is routed round the SRAM's end. The tree builder balances on
-placement estimates, which don't see that detour. Below the parity SRAM it
-left ``clkbuf_5_11_0_core_clk_regs`` and two of its loads with their loads
-north of the SRAM, on nets of about 2.2 mm. In the frozen design the
-subtree behind them holds the latest sinks, and the frozen flow's clock
-padding brings the rest of the tree within the skew target of them. Under
-the late rules these long nets gain more delay than the rest of the tree,
-and the tunnel ingress registers arrived 0.26 ns later than in the frozen
-design. The run record "Runs eco-9 to eco-12: ECO clock skew under the late
-rules" gives the cause and the four trials.
+placement estimates, which don't see that detour, and the frozen flow's
+padding brings the rest of the tree within the skew target of the subtrees
+behind such nets. Under the late rules these long nets gain more delay than
+the rest of the tree. In route-14's ECO the ingress port registers north of
+the parity SRAM arrived 0.603 ns after the register mean, against the port
+skew limit of 0.5 ns. The net of ``clkbuf_5_10_0_core_clk_regs`` went round
+the SRAM to three moved buffers and reached them with 0.65 ns of slew, and
+``clkbuf_7_42__f_core_clk_regs`` kept two of its six loads across the SRAM.
 
-``eco.tcl`` walks the register tree from the deepest level up. A buffer is
-moved when more than half of its loads lie across an SRAM and the way round
-the SRAM's nearer free end is longer than the direct way by more than
-``ECO_MOVE_DETOUR`` (500 um). It goes to the centroid of those loads, clear
-of the SRAM's halo, and is legalised with the other cells of the start held
-in place. Because the deepest level goes first, a driver whose loads have
-all moved follows them, and only the single branch above it still goes
-round the SRAM. The moves are written to
-``build/tfe_eco/reports/eco_clock_moves.txt``.
+``eco.tcl`` walks the register tree from the deepest level up and judges
+each net whose loads lie partly across an SRAM, where the way round the
+SRAM's nearer free end is longer than the direct way by more than
+``ECO_MOVE_DETOUR`` (500 um):
 
-The buffers that the step moved in runs eco-12 and signoff-4 are listed
-below. Signoff-5 and signoff-8 moved the same three buffers, by up to
-383 um.
+* When more than half of its loads lie across, the driver is moved to the
+  centroid of those loads, clear of the SRAM's halo, and is legalised with
+  the other cells of the start held in place. Because the deepest level
+  goes first, a driver whose loads have all moved follows them.
+* When half or fewer lie across, the driver stays and those loads get a
+  repeater (``ECO_CLOCK_REPEATER``, sg13g2_buf_16) at the SRAM's free end,
+  halfway up its side.
+* The moved buffers of a net whose own driver stayed are driven through
+  such a repeater too.
 
-================================== ==========================================
-Buffer                             Loads and move
-================================== ==========================================
-``clkbuf_5_11_0_core_clk_regs``    6 of its 8 loads north of the parity
-                                   SRAM. In eco-12 moved from
-                                   (110.4, 1323.0) um, MX, to
-                                   (186.72, 1606.5) um, R0.
-``clkbuf_8_90__f_core_clk_regs``   south of the SRAM, with all 5 of its
-                                   loads north of it
-``clkbuf_8_91__f_core_clk_regs``   south of the SRAM, with 4 of its 5 loads
-                                   north of it
-================================== ==========================================
+The moves and repeaters are written to
+``build/tfe_eco/reports/eco_clock_moves.txt`` and join the ECO's list of
+changed clock cells. The effect of each form was judged on global-route
+estimates of route-14's ECO, as the largest distance of a port register's
+clock arrival from the register mean (sign-off read 0.603 ns for the first
+row):
+
+=============================================== ==========================
+Register tree in the ECO                        Port registers from mean
+=============================================== ==========================
+Buffers moved, as in release 1.0                0.634 ns
+No buffer moved                                 1.175 ns
+Only buffers with every load across moved       0.972 ns
+Moved, repeaters above moved buffers only       0.778 ns
+Moved, repeaters for every net across, pads     0.445 ns
+removed
+=============================================== ==========================
+
+The fourth row left ``clkbuf_7_42__f_core_clk_regs`` without a repeater,
+and the global route gave that net 0.413 pF against 0.274 pF in the first
+row, so its two loads across the SRAM came latest.
+
+Useful skew
+-----------
+
+Under the late kit the scheduler's divider feeds ``start_second`` through a
+chain of about 60 gates. In route-14's ECO the second repair round left
+-0.180 ns on it, and the first -0.361 ns. Sizing can't shorten such a
+chain, and the resizer's own estimate after its changes read +0.2 ns where
+the routed design had -0.18 ns (run eco-15a). Before the setup repair of
+each round, on the extracted parasitics, ``eco/repair.tcl`` therefore finds
+the capture leaf buffer of every register below the setup margin
+(``ROUTE_SETUP_MARGIN``, 0.2 ns) and pads it with the frozen flow's delay
+buffers, by no more than the setup slack of the paths that the leaf's
+registers launch, less the margin, and no further than ``ECO_SKEW_ROOM``
+(0.25 ns) past the register mean. The repair of hold follows. The leaves
+padded are written to ``eco_useful_skew_ROUND.txt`` and the pads to
+``eco_useful_skew_pads_ROUND.txt`` in ``build/tfe_eco/reports``.
+
+Resizer route errors
+--------------------
+
+In route-14's ECO repair_timing stopped with RSZ-0074 in the second round,
+where the resizer builds a net's buffer tree from its global route and the
+tree missed a load. It met one divider net after another: with each net and
+its cells set dont_touch it stopped on the next, ten times (run eco-15a), and
+repaired on placement estimates, whose Steiner trees avoid the error, it
+reached no better than without rebuffering. After RSZ-0074,
+``eco/repair.tcl`` runs the repair again without rebuffering.
 
 Hold repair
 -----------

@@ -1053,10 +1053,14 @@ the SRAM inputs is repaired with 0.15 ns more uncertainty than the SDC's,
 since each repair round routes the SRAM nets again.
 
 Each repair round extracts the routed design, repairs setup to +0.2 ns and
-hold to +0.1 ns, and routes the changed nets again. The reroute takes some of
-that margin back, so the frozen level runs four rounds, the last without
-tree edits, and the kit update's ECO two, against the flow's targets of +0.10 ns setup and +0.05 ns hold at
-sign-off.
+hold to +0.1 ns, sizes up the driver of every net still over a slew or
+capacitance limit (an SRAM input pin's included), and routes the changed nets
+again. A driver over its limit that has no larger drive, such as a hold delay
+cell at the end of a long wire, gets a sg13g2_buf_4 halfway to its loads. The
+reroute takes some of that margin back, so the frozen level runs four rounds,
+the last without tree edits, and the kit update's ECO two, which also pad
+capture clocks for setup (late kit ECO, section "Useful skew"), against the
+flow's targets of +0.10 ns setup and +0.05 ns hold at sign-off.
 
 Clock gates
 -----------
