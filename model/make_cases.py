@@ -964,6 +964,42 @@ def run_stream():
     stream.send_all(source.group(sizes_of(rng, 4, 128, 384)))
     stream.idle(300)
 
+    # Matrix F in order, then a jump of 46 SNs. The packet that reloads the
+    # pointer lies two SNs short of the slot the pointer stood at, so the
+    # third packet after the jump takes that slot while two descriptors are
+    # out. bb_tready is held low from the 14th last bb_ word of F, as for C,
+    # so the drain's loss marker is not read out until that packet has been
+    # written. The packet must still come out.
+    source.align(stream, rng)
+    first = source.sn
+    records = source.group(sizes_of(rng, 15, 128, 384))
+    records += baseband_group(source, [200], rng)
+    stream.send_all(records)
+    stalls.append((stream.baseband_words() - 14, 800))
+    source.skip_to(first + 16 + 46)
+    stream.send_all(source.group(sizes_of(rng, 8, 128, 384)))
+    stream.idle(300)
+
+    # Matrix G loses the packet of slot 12, rebuilt from column 0's parity,
+    # and the same jump follows with short packets. The next matrix loses the
+    # packet of slot 8, and its column 0 parity goes ahead of the two packets
+    # that wait for slots still being read out. That packet is rebuilt into
+    # parity slot 0 while the loss marker waits, and must come out after the
+    # stall.
+    source.align(stream, rng)
+    first = source.sn
+    records = source.group(sizes_of(rng, 15, 128, 384))
+    records += baseband_group(source, [200], rng)
+    stream.send_all(records, skip=[first + 12])
+    stream.send(source.parity(first))
+    stalls.append((stream.baseband_words() - 14, 1200))
+    source.skip_to(first + 16 + 46)
+    records = source.group(sizes_of(rng, 18, 64, 128))
+    stream.send_all(records[:16], skip=[first + 72])
+    stream.send(source.parity(first + 64))
+    stream.send_all(records[16:])
+    stream.idle(300)
+
     params = [wait] + [low << 8 | high for low, high in segments]
     params += [value for stall in stalls for value in stall]
     write_case("stream", stream, stream.counter_blocks(), params=params)
