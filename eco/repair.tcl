@@ -126,4 +126,86 @@ proc useful_skew {} {
     [dict size $leaves] [sta::format_time [sta::worst_slack_cmd max] 3]]
 }
 
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# The stage gives three diode rounds. In signoff-15's ECO one pin kept its
+# violation through them and the round wrote no database. With each diode
+# round, every load pin still over its ratio also gets the buffer that the
+# frozen flow's routing stage uses for such pins, which takes the long run
+# on its larger gate.
+rename repair_antennas flow_repair_antennas
+
+proc antenna_pins {file} {
+  set found {}
+  set handle [open $file]
+  set net ""
+  set pin ""
+  set ratio ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      continue
+    }
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {[regexp {area ratio:\s+([0-9.]+)} $line -> ratio]} {
+      continue
+    }
+    if {[regexp {Required ratio:\s+([0-9.]+)} $line -> required] && $ratio ne ""} {
+      if {$required > 0 && $ratio > $required && [list $net $pin] ni $found} {
+        lappend found [list $net $pin]
+      }
+      set ratio ""
+    }
+  }
+  close $handle
+  return $found
+}
+
+proc repair_antennas {args} {
+  flow_repair_antennas {*}$args
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins [antenna_pins $::reports_dir/repair_antenna.txt]
+  if {![llength $pins]} {
+    return
+  }
+
+  # Only the new buffers may move
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  set changed {}
+  foreach entry $pins {
+    lassign $entry net_name pin_name
+    set net [$block findNet $net_name]
+    set inst [$block findInst [file dirname $pin_name]]
+    if {$net eq "NULL" || $inst eq "NULL"} {
+      error "eco repair: antenna pin $pin_name on $net_name not found"
+    }
+    lassign [[$inst findITerm [file tail $pin_name]] getAvgXY] ok x y
+    insert_buffer -buffer_cell $::env(ANTENNA_BUFFER) -net $net_name -load_pins [list $pin_name] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name antenna_buffer -net_name antenna_buffer_net
+    lappend changed $net
+    puts "eco repair: buffer ahead of $pin_name on $net_name"
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+}
+
 source $::env(FLOW_DIR)/route_repair.tcl
