@@ -56,3 +56,14 @@ tree-14b,2026-12-25,1baa33c,8_route,,,,,,,as tree-14a with loads behind an SRAM 
 route-14,2026-12-25,41d5067,final,0.252,0.000,0.100,0,0,1329703,repair stage of 41d5067 on signoff-13's stage files to 8_route; slow register pins moved to leaf buffers; SIGNOFF PASS 28 checks at the frozen level; own clock report 2.758 ns insertion and 0.548 ns skew; 40.875 mW; ECO stopped in its second repair round (RSZ-0074)
 signoff-14,2026-12-25,41d5067,final,0.252,0.000,0.100,0,0,1329703,clean clone; make place at d0b3335 then make gds at 41d5067; final.odb final.def final.v final.gds equal byte for byte to route-14's; own checks and bad cases pass; ECO not built
 route-14-eco,2026-12-25,e0e5c41,final,-0.180,-0.545,0.101,0,,,ECO of route-14 with eco/repair.tcl (repair again without rebuffering after RSZ-0074); sign-off fails electrical (SRAM input slew 0.634 ns; hold buffer 337 fF) slack (-0.1798 ns scheduler divider path) and clocks (port skew 0.603 ns)
+grt-15a,2026-12-25,e0e5c41,eco_grt,,,,,,,route-14's ECO at global route as built (tree buffers moved); port registers up to 0.634 ns from the register mean (global-route estimate; sign-off read 0.603 ns)
+grt-15b,2026-12-25,e0e5c41,eco_grt,,,,,,,as grt-15a with no tree buffer moved; port registers up to 1.175 ns from the mean
+grt-15c,2026-12-25,e0e5c41,eco_grt,,,,,,,as grt-15a with only buffers whose every load lies across moved; 0.972 ns
+grt-15d,2026-12-25,e0e5c41,eco_grt,,,,,,,as grt-15a with repeaters above the moved buffers; 0.778 ns (clkbuf_7_42 kept two loads across the parity SRAM without a repeater)
+grt-15e,2026-12-25,a6329ad,eco_grt,,,,,,,as grt-15a with repeaters for every net across an SRAM and 4 clock pads removed; 0.445 ns
+eco-15a,2026-12-25,e0e5c41,eco_repair_2,,,,,,,scripted trial of eco/repair.tcl (not committed): route-14's second ECO round with each RSZ-0074 net and its cells set dont_touch; stopped after ten such nets of the divider
+eco-15b,2026-12-25,e0e5c41,eco_repair_2,,,,,,,scripted trial (not committed): as eco-15a repairing on placement estimates after RSZ-0074; -0.797 to -0.439 ns on the estimates; stopped before routing
+eco-15c,2026-12-25,91807c2,eco_repair_2,-0.189,-0.512,0.101,0,0,,scripted trial (not committed) with the repair stage of 91807c2: as eco-15a without rebuffering after RSZ-0074 and a capture leaf padded after the setup repair (0.136 ns); resizer's estimate +0.199 ns; SRAM input slew and delay cell capacitance mended (2 sized up and 3 buffered)
+eco-15d,2026-12-25,a6329ad,eco_repair_2,-0.096,,0.101,0,0,,as eco-15c with the padding before the setup repair on extracted parasitics and bounded by the mean plus 0.25 ns; four leaves padded 0.226 to 0.329 ns
+eco-15e,2026-12-25,e152d44,eco_repair_2,0.033,,0.064,0,0,,as eco-15d bounded by the later of the mean plus 0.25 ns and the latest register; leaves padded 0.520 to 0.622 ns
+signoff-15,2026-12-25,8d55290,final,0.329,0.000,0.100,0,0,1322491,clean clone; make gds at 5249e8d then the repair rounds again at 91807c2; SIGNOFF PASS 28 checks at the frozen level; 39.730 mW; clock report 2.519 ns insertion and 0.510 ns skew; own checks and hand-off views pass; mutants 27 of 30 and 18 of 20
