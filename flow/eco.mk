@@ -112,8 +112,13 @@ ECO_CHANGES := $(ECO_REPORTS)/eco_frozen_except.txt $(ECO_REPORTS)/eco_useful_sk
 $(ECO_REPORTS)/eco_useful_skew_pads_eco_repair.txt: $(ECO_DIR)/eco_repair.odb
 $(ECO_REPORTS)/eco_useful_skew_pads_final.txt: $(ECO_DIR)/final.odb
 
-$(ECO_DIR)/frozen_except.toml: $(ECO_CHANGES) eco/frozen_except.py
-	python3 eco/frozen_except.py --list $(ECO_CHANGES) --out $@
+# and the clock cells whose driver one of those took or left
+$(ECO_REPORTS)/eco_clock_loads.txt: $(ECO_START) $(ECO_DIR)/final.odb $(ECO_CHANGES) eco/clock_loads.py
+	openroad -no_init -no_splash -exit -python eco/clock_loads.py --start $(ECO_START) \
+	  --final $(ECO_DIR)/final.odb --list $(ECO_CHANGES) --out $@
+
+$(ECO_DIR)/frozen_except.toml: $(ECO_CHANGES) $(ECO_REPORTS)/eco_clock_loads.txt eco/frozen_except.py
+	python3 eco/frozen_except.py --list $(ECO_CHANGES) $(ECO_REPORTS)/eco_clock_loads.txt --out $@
 
 # The project's own clock report, utilisation check and scan shift
 # simulation on the ECO database, with the late rules. Each is a target of
