@@ -17,23 +17,25 @@ supply pins are on TopMetal1, and TopMetal2 above the block belongs to the
 chip. The block is handed over at two levels, the frozen design and the late
 kit ECO, with the same outline, SRAMs and pins.
 
-Release 1.0 of the block is the databases of run signoff-10, a ``make
-signoff`` from a clean clone of commit f48d0be (``runs/23_signoff_tenth.rst``),
-whose sign-off under the release bars is runs release-5 (frozen) and
-release-6 (ECO), both SIGNOFF PASS. Figures marked signoff-10 are from that
-run and the hand-off views that it built. Figures marked signoff-8 are from
-run signoff-8 (commit b644a95) and were not measured again. Its floorplan,
-power grid and placement databases are equal byte for byte to those of
-signoff-10, so the outline, pins and SRAM positions are the same, and its
-databases differ from the clock tree stage on, where one flip-flop was
-mirrored otherwise on another machine. Its timing figures therefore differ
-from the release's by a few tens of picoseconds at most.
+The frozen level of release 1.1 is the database of run signoff-15, built by
+``make gds`` from an empty build folder in a clean clone and judged by
+``make signoff-frozen``. Its sign-off ran at commit 8d55290 and
+ended SIGNOFF PASS with 28 checks passed, as a recorded run and not under the
+release bars. Figures marked signoff-15 are from that run and the hand-off
+views that it built.
+
+The ECO level of release 1.1 is being signed off separately. Until then every
+ECO figure in these notes is release 1.0's, from run signoff-10 at commit
+f48d0be (SIGNOFF PASS under the release bars in run release-6), and was not
+measured again. The release 1.1 ECO figures are given in the run record of
+signoff-15 when that level is signed off.
 
 ==============================================================================
 Outline and macros
 ==============================================================================
 
-The outline is fixed and is listed below.
+The outline is fixed and is listed below. It is the same as in release 1.0,
+checked against the die area and rows of signoff-15's ``final.def``.
 
 =================== ============================= ============================
 Item                Size (um)                     Origin (um)
@@ -42,9 +44,11 @@ Die                 3,354.24 x 2,245.32           (0, 0)
 Core                3,334.08 x 2,222.64           (10.08, 11.34)
 =================== ============================= ============================
 
-The ten SRAMs are placed as listed below (signoff-8). Positions are the lower
-left corners of the macros' outlines in the block's coordinates. Every SRAM has
-its pins on one long edge, which faces the logic: down in R0, up in MX.
+The ten SRAMs are placed as listed below, unchanged from release 1.0 and
+checked against the placed macros of signoff-15's ``final.def``. Positions
+are the lower left corners of the macros' outlines in the block's
+coordinates. Every SRAM has its pins on one long edge, which faces the logic:
+down in R0, up in MX.
 
 =============== ================================= ============== ============ ======
 Instance        Macro                             Size (um)      Origin (um)  Orient
@@ -81,7 +85,9 @@ Pin order
 Pins are placed by edge. ``pin_order.csv`` is handed over with the views and
 lists every port with its edge, layer, centre (``x_um``, ``y_um``) and width
 along the edge (``width_um``), and one row for each TopMetal1 strap of the
-supplies. The edges are summarised below (signoff-8).
+supplies. The edges are summarised below from signoff-15's
+``pin_order.csv``, which gives the same edges, layers, counts and widths as
+release 1.0.
 
 ========= ======= ========= ==================================================
 Edge      Pins    Layer     Ports
@@ -135,11 +141,11 @@ pins. Static IR drop is judged with voltage sources where those straps cross
 the pins, at a TopMetal2 pitch of 180 um for each net, with VDD at
 y = 45 + 180k um and VSS at y = 135 + 180k um (``scripts/power_sources.py``,
 written to ``signoff/tfe_power.toml``). The block is signed off at 3% drop per
-rail. In signoff-10 the block's own drop was 0.077% (frozen) and 0.080%
-(ECO), so it uses 2.7% of the chip's 3% budget at both levels, and the chip grid
-may use the rest. The drops of the chip grid and of the block add. A wider TopMetal2
-pitch, or straps that do not reach every crossing, means the block must be
-checked again.
+rail. In signoff-15 the frozen level's own drop was 0.086% (1.034 mV, on
+VDD). The ECO level's was 0.080% in release 1.0 (signoff-10). The chip grid
+may use the rest of the 3% at both levels, and the drops of the chip grid and
+of the block add. A wider TopMetal2 pitch, or straps that do not reach every
+crossing, means the block must be checked again.
 
 ==============================================================================
 Clocks
@@ -161,25 +167,39 @@ Clock           Frequency    Period    Use
 since the block emits one sample every 15 cycles. It enters at the southwest
 corner. In ``shift`` mode both clocks run at 20 MHz.
 
-The insertion delay as built is listed below, from the clock port to every
-register and SRAM clock pin, without derates and with an ideal edge at the
-port (signoff-8, the models' clock tree path arcs).
+The insertion delay of the frozen level is listed below, from the clock port
+to every register and SRAM clock pin, without derates and with an ideal edge
+at the port (signoff-15, the models' clock tree path arcs for the rising
+edge).
 
 =============== ========================= ========================= ==========
 Clock           Slow                      Typical                   Fast
 =============== ========================= ========================= ==========
-``core_clk``    1.707 to 2.152 ns         1.129 to 1.565 ns         0.795 to
-                                                                    1.196 ns
-``ring_clk``    0.309 to 0.466 ns         0.198 to 0.311 ns         0.138 to
-                                                                    0.224 ns
+``core_clk``    1.658 to 2.144 ns         1.094 to 1.529 ns         0.769 to
+                                                                    1.153 ns
+``ring_clk``    0.319 to 0.473 ns         0.214 to 0.316 ns         0.155 to
+                                                                    0.231 ns
 =============== ========================= ========================= ==========
 
 The spread includes the SRAM clock pins, which the tree leads on purpose. The
-sign-off figures of the tree in signoff-10 were a skew of 0.414 ns (frozen)
-and 0.337 ns (ECO) over the registers, 0.539 ns and 0.422 ns with the SRAMs
-in the project's clock report, a latest sink of 2.598 ns and 2.609 ns there
-(slow, with derates), and registers on port paths within 0.267 ns and
-0.173 ns of the mean. The limits are 3.0 ns insertion and 0.6 ns skew.
+figures of the tree are listed below, those of the project's clock report at
+the slow corner with derates. The ECO level's are release 1.0's (signoff-10)
+and were not measured again. The release 1.1 ECO figures are given in the run
+record of signoff-15 when that level is signed off.
+
+==================================== ===================== ==================
+Figure                               Frozen, signoff-15    ECO, signoff-10
+==================================== ===================== ==================
+Skew over the registers (sign-off)   0.396 ns              0.337 ns
+Skew with the SRAMs (own report)     0.510 ns              0.422 ns
+Latest sink (own report)             2.519 ns              2.609 ns
+Port registers from the mean         0.250 ns              0.173 ns
+==================================== ===================== ==================
+
+The sign-off port skew is the largest over both modes and the three corners.
+In signoff-15 it comes from ``shift`` at the typical corner, and the
+``func`` figure is 0.171 ns (slow). The limits are 3.0 ns insertion and
+0.6 ns skew.
 
 Port budgets count from the mean clock arrival at the registers, so the chip
 must add the block's insertion delay when it budgets the paths to the
@@ -238,17 +258,17 @@ Scan
 
 Scan flops are swapped in and stitched by the flow, by location, with each
 reset synchroniser's two stages kept together and no chain ending on a first
-stage. The chains are listed below (signoff-8).
+stage. The chains of signoff-15 are listed below.
 
 ======== =================== ==================== ============ ===========
 Chains   Input               Output               Clock        Flops
 ======== =================== ==================== ============ ===========
-0 to 15  ``scan_in[15:0]``   ``scan_out[15:0]``   ``core_clk`` 657 or 658
+0 to 15  ``scan_in[15:0]``   ``scan_out[15:0]``   ``core_clk`` 658 or 659
                                                                each
 16       ``scan_in[16]``     ``scan_out[16]``     ``ring_clk`` 293
 ======== =================== ==================== ============ ===========
 
-The 17 chains hold 10,813 flops, against a limit of 800 a chain.
+The 17 chains hold 10,826 flops, against a limit of 800 a chain.
 
 ``scan_en`` selects the scan inputs and forces the clock gates open.
 ``scan_mode`` bypasses the reset synchronisers, so that the reset pins reach
@@ -294,21 +314,19 @@ South     ``scan_``    core or  20% of the   20% of the   tester timing
                        ring     period       period
 ========= ============ ======== ============ ============ =====================
 
-The clock references of signoff-10 are listed below.
+The clock references of the frozen level in signoff-15 are listed below.
 
 =========== ================================================ ==================
 Clock       Reference register clock pin                     Mean arrival, slow
                                                              and fast, with
                                                              derates
 =========== ================================================ ==================
-core_clk    ``u_tunnel.u_ingress.fifo_keep[7][0]$_DFFE_PP_``  2.211 ns, 1.032 ns
-            ``/CLK``
-ring_clk    ``u_ring.held_data[63]$_SDFFE_PP0P_/CLK``        0.611 ns, 0.263 ns
+core_clk    ``u_tunnel.u_slots.event_lost$_DFF_PN0_/CLK``    2.160 ns, 0.985 ns
+ring_clk    ``u_ring.fifo_entry[0][16]$_DFFE_PP_/CLK``       0.584 ns, 0.261 ns
 =========== ================================================ ==================
 
-In signoff-8 the ``core_clk`` reference was ``u_matrix1.rdata[11]``, each
-within 3.7 ps of its clock's mean. The
-``shift`` SDC uses the same registers.
+The references are within 2.1 ps (``core_clk``) and 0.8 ps (``ring_clk``) of
+their clock's mean. The ``shift`` SDC uses the same registers.
 
 ``tod_`` must be synchronous to ``core_clk``. ``tod_pps`` is a one-cycle pulse
 and ``tod_seconds`` must be stable while it is high. A passed modulator sample
@@ -446,9 +464,10 @@ data input's driver into that input's setup and hold, where the chip's timer
 adds its own driver again. ``make handoff`` times the netlist with each
 corner's SPEF in OpenSTA, one corner to a session, and fails when any arc of
 that corner's model differs from the block's own timing by more than 10 ps.
-In signoff-10 the largest difference was 3.9 ps (slow, ``duc_i[1]``). In
-signoff-8 it was 4.1 ps, and a slow model written with the clock ports'
-driver left in was rejected on all 1,046 arcs, 287.5 ps off.
+In signoff-15 the largest difference was 8.9 ps (fast, ``tun_tready``), and
+5.4 ps at the slow corner on the same output. A slow model written with the
+clock ports' driver left in was rejected on all 1,046 arcs, up to 228.4 ps
+off.
 
 What the models leave out is listed below.
 
@@ -456,7 +475,7 @@ What the models leave out is listed below.
   the hand-off netlist, SPEF and ``climate_tfe_shift.sdc``.
 * A clock-to-output arc carries the latest arrival only, and the timer uses
   it for hold too. The earliest arrival at an output was up to
-  0.4 ps earlier in signoff-8, so hold at the chip's registers that the
+  0.2 ps earlier in signoff-15, so hold at the chip's registers that the
   block's outputs reach must keep that margin, or be judged on the netlist.
 * The arcs hold no derate, clock uncertainty or port budget. The chip applies
   its own.
@@ -476,21 +495,31 @@ Antennas
 --------
 
 The abstract states the antenna areas of every signal pin, from the kit's cell
-LEF and the cells on the pin's net in the routed design. They are listed below
-(signoff-8).
+LEF and the cells on the pin's net in the routed design. Those of signoff-15
+are listed below.
 
 ==================== ====== ====================== ===========================
 Pins                 Count  Area (um2)             Source
 ==================== ====== ====================== ===========================
-Inputs               190    gate 0.1092 to 1.4508  input pins of the port
-                                                   buffers, and the clock root
-                                                   buffers on ``core_clk`` and
+Inputs               190    gate 0.1092 to 1.4508  input pins of the hold
+                                                   delay cells
+                                                   (sg13g2_dlygate4sd3_1) on
+                                                   161 inputs, of the port
+                                                   buffers on 27, and of the
+                                                   clock root buffers on
+                                                   ``core_clk`` and
                                                    ``ring_clk``
-Inputs with diodes   7      diffusion 2.0154 or    sg13g2_antennanp on the
-                            4.0308                 net (``tun_tdata[11]``,
-                                                   ``[12]``, ``[13]``,
-                                                   ``[42]``, ``[43]``,
-                                                   ``ring_in_data[9]``,
+Inputs with diodes   35     diffusion 2.0154,      sg13g2_antennanp on the
+                            4.0308 or 6.0462       net (``ifft_i[7:0]``,
+                                                   ``ifft_q[0]``,
+                                                   ``[10:3]``, ``[13]``,
+                                                   ``[15]``,
+                                                   ``ifft_frame[0]``,
+                                                   ``tun_tdata[23:16]``,
+                                                   ``[28]``, ``[31]``,
+                                                   ``tod_seconds[3]``,
+                                                   ``[19]``, ``[24]``,
+                                                   ``ring_in_data[11]``,
                                                    ``[15]``)
 Outputs              150    diffusion 0.7068 to    output pins of the port
                             1.4136                 buffers

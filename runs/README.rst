@@ -118,6 +118,14 @@ release-7   12d83a1     ``signoff run --release`` on route-14,        SIGNOFF PA
                         frozen level                                  (DRC 1,346 s)
 ci-16       bb0c693     ``.ci/run`` on a clean clone, empty HOME      passes in 16 min 58 s, at low
                                                                       priority beside release-7
+fn-34       e5b1aee     ``signoff run --only lock,design,bench,``     passes; mutants 27 of 30 and 18 of 20
+                        ``coverage,mutants``                          (control), survivors 22, 23, 29, 104,
+                                                                      107
+signoff-15  8d55290     ``make signoff-frozen`` in a clean clone      SIGNOFF PASS, 28 checks (frozen
+                                                                      level); own checks and hand-off views
+                                                                      pass
+mut-34      0c97f0a     ``signoff run --only design,bench,mutants``   passes; 107 caught, survivors 22, 23,
+                                                                      29 and 104
 ==========  ==========  ============================================  ======================================
 
 Records:
@@ -188,5 +196,11 @@ Records:
   1.1 frozen level, and the ECO's second repair round stopped by the
   resizer (signoff-14, route-14).
 
+* ``34_signoff_fifteenth.rst``: the column wait mend and its bench case,
+  the repair stage's electrical mends, sign-off of the release 1.1 frozen
+  level, and the ECO's clock pads, repeaters, useful skew and antenna
+  buffers with their trials on route-14 (signoff-15, grt-15a to grt-15e,
+  eco-15a to eco-15e, mut-34).
+
 ``layout.png`` is written by ``scripts/layout_image.py`` (``make
-layout-image``) from the frozen GDS of run signoff-14.
+layout-image``) from the frozen GDS of run signoff-15.

@@ -67,3 +67,4 @@ eco-15c,2026-12-25,91807c2,eco_repair_2,-0.189,-0.512,0.101,0,0,,scripted trial 
 eco-15d,2026-12-25,a6329ad,eco_repair_2,-0.096,,0.101,0,0,,as eco-15c with the padding before the setup repair on extracted parasitics and bounded by the mean plus 0.25 ns; four leaves padded 0.226 to 0.329 ns
 eco-15e,2026-12-25,e152d44,eco_repair_2,0.033,,0.064,0,0,,as eco-15d bounded by the later of the mean plus 0.25 ns and the latest register; leaves padded 0.520 to 0.622 ns
 signoff-15,2026-12-25,8d55290,final,0.329,0.000,0.100,0,0,1322491,clean clone; make gds at 5249e8d then the repair rounds again at 91807c2; SIGNOFF PASS 28 checks at the frozen level; 39.730 mW; clock report 2.519 ns insertion and 0.510 ns skew; own checks and hand-off views pass; mutants 27 of 30 and 18 of 20
+mut-34,2026-12-25,0c97f0a,rtl,,,,,,,signoff run --only design bench mutants on the stream case with two drains ending under bb_tready back-pressure; control mutant 107 caught; survivors 22 23 29 104 (104 changes nothing that is read)
