@@ -152,8 +152,8 @@ Step             Script                       Database
 Swap and repair  ``eco/eco.tcl``              ``eco_grt.odb``
 Routing          ``eco/eco_route.tcl``        ``eco_route.odb``
 Final repair,    ``flow/route_extract.tcl``,  ``eco_repair.odb``, then
-two rounds       ``flow/route_repair.tcl``    ``final.odb``, ``final.def``,
-                                              ``final.v``
+two rounds       ``eco/repair.tcl`` around    ``final.odb``, ``final.def``,
+                 ``flow/route_repair.tcl``    ``final.v``
 ================ ============================ =================================
 
 ``eco.tcl`` extracts the frozen design with the late rules and times it on
@@ -316,24 +316,27 @@ routes the SRAM nets again.
 Changes
 ==============================================================================
 
-The changes that the ECO made in run signoff-8 (commit b644a95) are counted
-below, from the step logs of that run.
+The changes that the ECO made in run signoff-15 are counted below, from the
+step logs and reports of that run.
 
 ========================================== ===================================
-Change                                     signoff-8
+Change                                     signoff-15
 ========================================== ===================================
-Banned instances in the frozen database    45,495
-Instances swapped to the next drive        45,143
-``sg13g2_a221oi_1`` remapped               352, into 704 cells
-Registers behind the remapped cells        765
-Cells moved by the first legalisation      23,215, by at most 59.2 um
-Register tree buffers moved                3, by up to 383 um
-Hold buffers added                         396 (300 before routing, 90 in
-                                           the first repair round, 6 in the
-                                           second)
-Banned instances left                      0 of 345,493 instances
-Standard-cell area                         +141,491 um2 (+10.8%), swaps and
-                                           repair together
+Banned instances in the frozen database    45,417
+Instances swapped to the next drive        45,062
+``sg13g2_a221oi_1`` remapped               355, into 710 cells
+Registers behind the remapped cells        522
+Cells moved by the first legalisation      23,300, by at most 52.9 um
+Clock pads removed                         0
+Register tree buffers moved                2, by up to 1,270 um
+Clock repeaters added                      4
+Clock pads for useful skew                 38, ahead of 20 capture leaves,
+                                           all in the first repair round
+Antenna buffers                            4, in the first repair round
+Hold buffers added                         2,655 (2,531 before routing, 118
+                                           in the first repair round, 6 in
+                                           the second)
+Banned instances left                      0 of 345,802 instances
 ========================================== ===================================
 
 ==============================================================================
@@ -385,11 +388,16 @@ The logic comparison follows the gate functions in front of each register,
 so it reports the registers behind the remapped cells and not the cells
 themselves. ``eco.tcl`` writes the registers to
 ``build/tfe_eco/reports/eco_frozen_except.txt``, a bus named whole where
-every bit changed, and appends the moved buffers. ``eco/frozen_except.py``
-turns the list into ``build/tfe_eco/frozen_except.toml`` and stops if a name
-appears twice, and the configuration includes that file, so the list follows
-the frozen netlist of each build. In run signoff-8 the list held 272 names,
-for the 765 registers and the 3 buffers.
+every bit changed, and appends the removed pads, the moved buffers and the
+repeaters. Each repair round lists its useful-skew pads, and
+``eco/clock_loads.py`` adds every clock cell whose driver one of those
+cells took or left, found from the start and final databases.
+``eco/frozen_except.py`` turns the lists into
+``build/tfe_eco/frozen_except.toml`` and stops if a name appears twice, and
+the configuration includes that file, so the list follows the frozen
+netlist of each build. In run signoff-15 the list held 328 names: 262 for
+the 522 registers, the 2 moved buffers and 4 repeaters, 38 pads and 22
+clock cells with a new driver.
 
 ==============================================================================
 Checks
@@ -419,50 +427,43 @@ Sign-off, all other      Every check of the frozen design, on the same
 Figures
 ==============================================================================
 
-The ECO was last run on the frozen database of run signoff-10, as part of
-``make signoff`` in a clean clone of commit f48d0be, and before that in
-run signoff-8 (commit b644a95), whose frozen database differs from
-signoff-10's from the clock tree stage on (``runs/23_signoff_tenth.rst``).
-signoff-10 swapped 45,140 instances, remapped 352 and excepted the same 272
-names. The figures of both levels are listed below, each column headed by
-the run that gave it, and the text that follows gives those of signoff-8.
-The ECO is judged with the late rules.
+The ECO was last run on the frozen database of run signoff-15 (release
+1.1), whose frozen level was signed off at commit 8d55290 and whose ECO
+level at 68ca94b. The figures of both levels are listed below beside those
+of release 1.0 (run signoff-10, commit f48d0be), each column headed by the
+run that gave it. The ECO is judged with the late rules.
 
 ================================ =========== =========== =========== =========== ======================
 Figure                           Frozen,     ECO,        Frozen,     ECO,        Limit
-                                 signoff-10  signoff-10  signoff-8   signoff-8
+                                 signoff-15  signoff-15  signoff-10  signoff-10
 ================================ =========== =========== =========== =========== ======================
 Sign-off verdict                 PASS, 28    PASS, 29    PASS, 28    PASS, 29    SIGNOFF PASS
                                  checks      checks      checks      checks
-Setup slack, worst (ns)          +0.215      +0.194      +0.228      +0.156      >= 0
-Hold slack, worst (ns)           +0.096      +0.103      +0.097      +0.102      >= 0
-Clock skew, sign-off (ns)        0.414       0.337       0.403       0.365
-Clock skew, own report (ns)      0.539       0.422       0.467       0.383       <= 0.6
-Latest sink, own report (ns)     2.598       2.609       2.589       2.628       <= 3.0
-SRAM clock lead (ns)             0.185 to    0.143 to    0.018 to    -0.028 to   about 0.2
-                                 0.263       0.229       0.197       0.159
-Port skew (ns)                   0.267       0.173       0.266       0.168       <= 0.5
-Clock-pin slew, typical (ps)     131.0       132.2       125.7       132.4       <= 150
-Worst capacitance (fF of 64)     47.2        48.0        46.7        61.9        Liberty limits
-IR drop (%)                      0.077       0.080       0.078       0.079       <= 3
-Power, workload (mW)             66.8        67.8        66.8        67.8
-Standard-cell area (um2)         1,303,229   1,443,745   1,304,256   1,445,747
-Utilisation, routed (%)          51.67       53.56       51.68       53.59
+Setup slack, worst (ns)          +0.329      +0.120      +0.215      +0.194      >= 0
+Hold slack, worst (ns)           +0.0997     +0.100      +0.096      +0.103      >= 0
+Clock skew, sign-off (ns)        0.396       0.604       0.414       0.337
+Clock skew, own report (ns)      0.510       0.644       0.539       0.422       <= 0.6
+Latest sink, own report (ns)     2.519       2.838       2.598       2.609       <= 3.0
+SRAM clock lead (ns)             0.062 to    0.041 to    0.185 to    0.143 to    about 0.2
+                                 0.258       0.215       0.263       0.229
+Port skew (ns)                   0.250       0.409       0.267       0.173       <= 0.5
+Clock-pin slew, typical (ps)     63.7        65.6        131.0       132.2       <= 150
+IR drop (%)                      0.086       0.092       0.077       0.080       <= 3
+Power, workload (mW)             39.7        41.1        66.8        67.8        <= 50.0 (goal, 1.1)
+Standard-cell area (um2)         1,322,491   1,507,427   1,303,229   1,443,745
+Utilisation, routed (%)          51.93       54.42       51.67       53.56
 Die area (um2)                   7,531,342   7,531,342   7,531,342   7,531,342   7,531,000 to 7,531,700
-Banned instances                 45,492      0           45,495      0           0 after the ECO
+Banned instances                 45,417      0           45,492      0           0 after the ECO
 DRC, LVS                         clean       clean       clean       clean       clean
 ================================ =========== =========== =========== =========== ======================
 
 The SRAM clock lead is counted from the SRAM clock pin to the mean arrival
-at the registers, in the project's clock report. In signoff-10 every SRAM
-leads the register mean by 0.143 to 0.229 ns after the ECO. In signoff-8,
-after the ECO, the three guard SRAMs are clocked 0.012 to 0.028 ns after the register mean, and the
-others 0.069 to 0.159 ns before it. The lead serves the read path, whose data
-leave the SRAM after its clock. The guard SRAMs do not need it at this level:
-sign-off under the late rules reads +0.576 ns of setup on their read paths
-into the ``rdata`` registers at the slow corner, at least +6.76 ns of setup
-at their inputs, and at least +0.248 ns of hold at their inputs at the fast
-corner.
+at the registers, in the project's clock report. The lead serves the read
+path, whose data leave the SRAM after its clock. The own report's skew of
+the ECO level, 0.644 ns, misses its target. It runs from the boot2 SRAM
+clock pin (2.194 ns) to the guard2 read registers (2.838 ns), whose leaf
+captures the guard2 read path and needs its late clock under the late
+rules (run record "Run signoff-15").
 
 The worst capacitance after the ECO, 61.9 fF at ``u_matrix0.u_macro/A_DOUT[25]``,
 is 2.1 fF under the limit. The repair buffers SRAM outputs over 48 fF
@@ -477,19 +478,21 @@ the extracted wire capacitance rose to 56.4 fF, as in sign-off's extraction.
 The load follows the neighbours of the track that the last reroute picks, so
 a threshold judged on the route before it does not bound it.
 
-The timing along the ECO's steps in the same run is listed below. Setup and
+The timing along the ECO's steps in signoff-15 is listed below. Setup and
 hold are the worst slacks over both corners of one flow session, in ns,
 except in the last row, which gives the sign-off command's figures.
 
 =========================== ==================== ================ ==============
-Stage, signoff-8            Parasitics           Setup            Hold
+Stage, signoff-15           Parasitics           Setup            Hold
 =========================== ==================== ================ ==============
-Routed, late rules          extraction           +0.938           -0.355
-Repaired                    placement estimate   +0.158           +0.051
-Globally routed             global route         -0.691           -0.009
-First repair round          extraction           +0.138           +0.102
-Second repair round         extraction           +0.156           +0.102
-Sign-off, late rules        extraction           +0.156           +0.102
+Frozen, late rules          extraction           -0.372           +0.092
+Swapped                     placement estimate   -1.145           -0.658
+Repaired                    placement estimate   -0.044           +0.049
+Globally routed             global route         -0.544           +0.015
+Routed                      extraction           -0.472           +0.000
+First repair round          extraction           +0.120           +0.092
+Second repair round         extraction           +0.120           +0.100
+Sign-off, late rules        extraction           +0.120           +0.100
 =========================== ==================== ================ ==============
 
 The flow times ``scan_en`` under a set_max_delay, because it leaves

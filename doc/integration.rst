@@ -24,11 +24,11 @@ ended SIGNOFF PASS with 28 checks passed, as a recorded run and not under the
 release bars. Figures marked signoff-15 are from that run and the hand-off
 views that it built.
 
-The ECO level of release 1.1 is being signed off separately. Until then every
-ECO figure in these notes is release 1.0's, from run signoff-10 at commit
-f48d0be (SIGNOFF PASS under the release bars in run release-6), and was not
-measured again. The release 1.1 ECO figures are given in the run record of
-signoff-15 when that level is signed off.
+The ECO level of release 1.1 is the database of the same run's ECO, signed
+off at commit 68ca94b with SIGNOFF PASS and 29 checks under the late rules.
+Its own clock report misses the skew target (0.644 ns against 0.6 ns), as
+given below. Figures of the ECO level are marked "ECO, signoff-15"; the
+hand-off view figures of these notes are the frozen level's.
 
 ==============================================================================
 Outline and macros
@@ -142,7 +142,7 @@ the pins, at a TopMetal2 pitch of 180 um for each net, with VDD at
 y = 45 + 180k um and VSS at y = 135 + 180k um (``scripts/power_sources.py``,
 written to ``signoff/tfe_power.toml``). The block is signed off at 3% drop per
 rail. In signoff-15 the frozen level's own drop was 0.086% (1.034 mV, on
-VDD). The ECO level's was 0.080% in release 1.0 (signoff-10). The chip grid
+VDD) and the ECO level's 0.092% (1.103 mV). The chip grid
 may use the rest of the 3% at both levels, and the drops of the chip grid and
 of the block add. A wider TopMetal2 pitch, or straps that do not reach every
 crossing, means the block must be checked again.
@@ -183,17 +183,16 @@ Clock           Slow                      Typical                   Fast
 
 The spread includes the SRAM clock pins, which the tree leads on purpose. The
 figures of the tree are listed below, those of the project's clock report at
-the slow corner with derates. The ECO level's are release 1.0's (signoff-10)
-and were not measured again. The release 1.1 ECO figures are given in the run
-record of signoff-15 when that level is signed off.
+the slow corner with derates. The ECO level's skew with the SRAMs misses
+the 0.6 ns target.
 
 ==================================== ===================== ==================
-Figure                               Frozen, signoff-15    ECO, signoff-10
+Figure                               Frozen, signoff-15    ECO, signoff-15
 ==================================== ===================== ==================
-Skew over the registers (sign-off)   0.396 ns              0.337 ns
-Skew with the SRAMs (own report)     0.510 ns              0.422 ns
-Latest sink (own report)             2.519 ns              2.609 ns
-Port registers from the mean         0.250 ns              0.173 ns
+Skew over the registers (sign-off)   0.396 ns              0.604 ns
+Skew with the SRAMs (own report)     0.510 ns              0.644 ns
+Latest sink (own report)             2.519 ns              2.838 ns
+Port registers from the mean         0.250 ns              0.409 ns
 ==================================== ===================== ==================
 
 The sign-off port skew is the largest over both modes and the three corners.

@@ -126,6 +126,10 @@ signoff-15  8d55290     ``make signoff-frozen`` in a clean clone      SIGNOFF PA
                                                                       pass
 mut-34      0c97f0a     ``signoff run --only design,bench,mutants``   passes; 107 caught, survivors 22, 23,
                                                                       29 and 104
+ci-17       b45b1e1     ``.ci/run`` on a clean clone, empty HOME      passes in 15 min 3 s, at low priority
+                                                                      beside the ECO's sign-off
+eco-15      68ca94b     ``make eco-signoff`` on signoff-15's ECO      SIGNOFF PASS, 29 checks (ECO level,
+                                                                      late rules)
 ==========  ==========  ============================================  ======================================
 
 Records:

@@ -68,3 +68,5 @@ eco-15d,2026-12-25,a6329ad,eco_repair_2,-0.096,,0.101,0,0,,as eco-15c with the p
 eco-15e,2026-12-25,e152d44,eco_repair_2,0.033,,0.064,0,0,,as eco-15d bounded by the later of the mean plus 0.25 ns and the latest register; leaves padded 0.520 to 0.622 ns
 signoff-15,2026-12-25,8d55290,final,0.329,0.000,0.100,0,0,1322491,clean clone; make gds at 5249e8d then the repair rounds again at 91807c2; SIGNOFF PASS 28 checks at the frozen level; 39.730 mW; clock report 2.519 ns insertion and 0.510 ns skew; own checks and hand-off views pass; mutants 27 of 30 and 18 of 20
 mut-34,2026-12-25,0c97f0a,rtl,,,,,,,signoff run --only design bench mutants on the stream case with two drains ending under bb_tready back-pressure; control mutant 107 caught; survivors 22 23 29 104 (104 changes nothing that is read)
+eco-15f,2026-12-25,68ca94b,eco_repair_2,,,,,,,scripted trial (not committed) on signoff-15's first ECO round: clock pads above registers later than the earliest sink plus 0.55 ns given sg13g2_buf_16; the guard2 read registers came later (2.844 against 2.838 ns) and useful-skew pads were among those sized; stopped before routing
+signoff-15-eco,2026-12-25,68ca94b,final,0.120,0.000,0.100,0,0,1507427,ECO of signoff-15's frozen database (rounds at 37cbe8c); SIGNOFF PASS 29 checks under the late rules; 41.074 mW; port skew 0.409 ns; own clock report fails skew 0.644 ns (limit 0.6); scan shift utilisation and hand-off views pass

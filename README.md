@@ -9,7 +9,7 @@ intervals and the TxID overlay, at 6.912 Msps to the upconverter. It is
 hardened flat in IHP SG13G2 as level `tfe` (top module `climate_tfe`) at
 103.68 MHz, with ten kit SRAMs.
 
-![Routed layout of release 1.1's frozen level, run signoff-14](runs/layout.png)
+![Routed layout of release 1.1's frozen level, run signoff-15](runs/layout.png)
 
 ## Releases
 
@@ -25,42 +25,41 @@ the lock check then reports the newer locked limits, which that commit does
 not hold.
 
 **Release 1.1** (clock gating for power, at the frozen outline, clock and
-targets, and the mends of six defects found at the ports) is **signed off
-at the frozen level only**. Its RTL puts eleven more register groups behind
+targets, and the mends of seven defects found at the ports) is **signed off
+at both levels** (SIGNOFF PASS), with one own target missed at the ECO
+level, the clock report's skew. Its RTL puts eleven more register groups behind
 clock gates (4,114 flip-flops, 17.1 mW of release 1.0's register power,
 specification section "Clock gates"), its clock tree clones each gate at
 its leaf buffers with a distribution of its own, `scan_en` is timed in the
 shift mode, and the locked limits add a goal of at most 50.0 mW at both
 levels.
 
-The RTL also mends six defects at the ports (run record 30): a malformed
-data packet no longer acts by its SN, parity right behind its column's last
-row is dropped and counted, the column wait no longer runs out under
-`bb_tready` back-pressure, a `boot_start` during a bootstrap restarts it, a
-cut no longer counts an underflow for the next frame's sample 0, and a
-lossless stream of 4-word packets or longer is taken at one word a cycle.
-The bench has twelve runs, three of them for these defects, and they fail on
-the RTL before the mends (run bench-23).
+The RTL also mends seven defects at the ports (run records 30 and 34): a
+malformed data packet no longer acts by its SN, parity right behind its
+column's last row is dropped and counted, the column wait stands still while
+any descriptor of the pointer is out, so `bb_tready` back-pressure never runs
+it out, a `boot_start` during a bootstrap restarts it, a cut no longer counts
+an underflow for the next frame's sample 0, and a lossless stream of 4-word
+packets or longer is taken at one word a cycle. The bench has twelve runs,
+and the runs for these defects fail on the RTL before the mends (runs
+bench-23 and signoff-15).
 
-The frozen level of commit 41d5067 was built from an empty build folder in
-a clean clone (run signoff-14, run record 33) and ended SIGNOFF PASS with
-28 checks, DRC and LVS included, at **40.9 mW** on the workload against the
-goal of 50.0 mW (66.8 mW in release 1.0). The project's own checks and the
-hand-off views of that level pass, the clock report at 2.758 ns of
-insertion and 0.548 ns of skew, and `signoff run --release` passed on the
-same databases with nothing open (run release-7). The sign-off itself was run on route-14, a
-build of the same commit from signoff-13's stage files, whose final
-database, netlist and GDS are equal byte for byte to signoff-14's.
+The frozen level was built from an empty build folder in a clean clone (run
+signoff-15, run record 34) and signed off at commit 8d55290: SIGNOFF PASS
+with 28 checks, DRC and LVS included, at **39.7 mW** on the workload against
+the goal of 50.0 mW (66.8 mW in release 1.0). The project's own checks and
+the hand-off views of that level pass, the clock report at 2.519 ns of
+insertion and 0.510 ns of skew.
 
-The ECO level of release 1.1 is **not signed off**. Its second repair
-round stopped with a resizer error (RSZ-0074) on one net of the
-scheduler's divider path. The ECO's rounds now repair again without
-rebuffering after that error (eco/repair.tcl, which the frozen level does
-not use), and the ECO level was built, but its sign-off fails setup
-(-0.180 ns on that path), an SRAM input slew (0.634 of 0.595 ns), two hold
-buffers' capacitance (337 of 300 fF) and port skew (0.603 of 0.5 ns) under
-the late rules (run record 33). Release 1.1 as a whole is therefore not
-signed off, and the power goal is judged at the frozen level only.
+The ECO level of the same frozen database was signed off at commit 68ca94b
+(run signoff-15, run record 34): SIGNOFF PASS with 29 checks under the late
+rules, DRC and LVS included, at **41.1 mW**, setup +0.120 ns, hold
++0.100 ns and port skew 0.409 ns. Its repair rounds pad capture clocks
+where setup needs it, and a repeater drives the tree loads across an SRAM
+(doc/eco.rst). Its scan shift, utilisation and hand-off view checks pass,
+but the project's clock report fails its skew target at this level:
+0.644 ns over all sinks against 0.6 ns (see Closed and open).
+`signoff run --release` was not run on either level's databases.
 
 A rebuild on one machine gives the same design. A second build of f48d0be
 (run rebuild-4) gave every stage file of both levels, through both GDS
@@ -71,44 +70,48 @@ by up to 0.038 ns of slack, inside the margins (run records 20, 22 and 23).
 The build path, the environment and the cores bound to the process do not
 change the clock tree stage (run record 28).
 
-The table gives release 1.1's figures at the frozen level beside release
-1.0's. Figures marked signoff-14 come from the sign-off of route-14's
-databases, which equal signoff-14's.
+The table gives release 1.1's figures beside release 1.0's. Figures marked
+signoff-15 are from commit 8d55290 for the frozen level and from the commit
+named for the ECO level.
 
 | Target | Limit | Release 1.1 | Release 1.0 | Run, commit (1.1) |
 |---|---|---|---|---|
-| Power on the sustained workload, frozen | <= 50.0 mW (goal) | 40.9 mW | 66.8 mW | signoff-14, 41d5067 |
-| Power on the sustained workload, ECO | <= 50.0 mW (goal) | power check passes; figure not read (run stopped before its verdict) | 67.8 mW | route-14, e0e5c41 |
-| Power by group: clock tree, registers, logic, SRAMs | (figure) | 18.8, 20.9, 1.2, 0.08 mW | 27.4, 37.9, 1.3, 0.08 mW | signoff-14, 41d5067 |
+| Power on the sustained workload, frozen | <= 50.0 mW (goal) | 39.7 mW | 66.8 mW | signoff-15, 8d55290 |
+| Power on the sustained workload, ECO | <= 50.0 mW (goal) | 41.1 mW | 67.8 mW | signoff-15, 68ca94b |
+| Power by group: clock tree, registers, logic, SRAMs | (figure) | 17.6, 20.9, 1.2, 0.08 mW | 27.4, 37.9, 1.3, 0.08 mW | signoff-15, 8d55290 |
 | Register power by unit: tunnel, scheduler, parser, register block | (figure) | 9.4, 0.95, 0.34, 0.73 mW (before the port mends) | 20.3, 4.7, 1.8, 1.7 mW | power-1, 19e9147 |
-| Setup and hold at sign-off | slack >= 0 | +0.252 ns, +0.100 ns (fast corner) | +0.215, +0.096 ns | signoff-14, 41d5067 |
-| Structure, slew, capacitance, fanout | no violation | pass | pass | signoff-14, 41d5067 |
-| Clock-pin slew at typical | <= 150 ps | 62.9 ps | 131.0 ps | signoff-14, 41d5067 |
-| Port skew at the port registers | <= 0.5 ns | 0.262 ns | 0.267 ns | signoff-14, 41d5067 |
-| Core insertion delay and skew, all sinks (own script) | <= 3.0 ns, <= 0.6 ns | 2.758 ns, 0.548 ns; register mean 2.487 ns; SRAM lead 0.067 to 0.278 ns | 2.598 ns, 0.539 ns; 0.185 to 0.263 ns | signoff-14, 41d5067 |
-| Core skew over the registers (sign-off figure) | (figure) | 0.421 ns | 0.414 ns | signoff-14, 41d5067 |
-| Static IR drop per rail | <= 3% | 0.085% | 0.077% | signoff-14, 41d5067 |
-| DRC, LVS, equivalence, gate simulation, crossings, routing, antenna | clean, pass | pass | pass | signoff-14, 41d5067 |
-| Utilisation | 52% | 52.03% routed | 51.67% routed | signoff-14, 41d5067 |
-| Cells after synthesis | (figure) | 114,372 with buffers, 53,726 logic cells | 114,001, 53,420 | signoff-14, 41d5067 |
-| Bench on the RTL | pass | twelve runs pass, bench_cycles 827,608; the three new runs fail on the RTL before the mends | nine runs pass, 827,608 | signoff-14, 41d5067; bench-23 |
+| Setup and hold at sign-off | slack >= 0 | +0.329 ns, +0.0997 ns (fast corner) | +0.215, +0.096 ns | signoff-15, 8d55290 |
+| Structure, slew, capacitance, fanout | no violation | pass | pass | signoff-15, 8d55290 |
+| Clock-pin slew at typical | <= 150 ps | 63.7 ps | 131.0 ps | signoff-15, 8d55290 |
+| Port skew at the port registers | <= 0.5 ns | 0.250 ns | 0.267 ns | signoff-15, 8d55290 |
+| Core insertion delay and skew, all sinks (own script) | <= 3.0 ns, <= 0.6 ns | 2.519 ns, 0.510 ns; register mean 2.268 ns; SRAM lead 0.062 to 0.258 ns | 2.598 ns, 0.539 ns; 0.185 to 0.263 ns | signoff-15, 8d55290 |
+| Core skew over the registers (sign-off figure) | (figure) | 0.396 ns | 0.414 ns | signoff-15, 8d55290 |
+| Static IR drop per rail | <= 3% | 0.086% | 0.077% | signoff-15, 8d55290 |
+| DRC, LVS, equivalence, gate simulation, crossings, routing, antenna | clean, pass | pass | pass | signoff-15, 8d55290 |
+| Utilisation | 52% | 51.93% routed | 51.67% routed | signoff-15, 8d55290 |
+| Cells after synthesis | (figure) | 114,176 with buffers, 53,622 logic cells | 114,001, 53,420 | signoff-15, 8d55290 |
+| Bench on the RTL | pass | twelve runs pass, bench_cycles 827,608; the runs for the seven defects fail on the RTL before the mends | nine runs pass, 827,608 | signoff-15, 8d55290; bench-23; run record 34 |
 | Ingress words per cycle of `tun_tvalid`, lossless, 4-word packets and up | >= 1.0 | 1.000 at 4, 5, 6, 7, 8, 10 and 12 words and a 4 to 7 mix | 0.294 at 4 words, 1.000 from 10 | func-23, 15cde6e |
-| Line and branch coverage | >= 90% | 98.0%, 95.4% | 98.4%, 96.3% | signoff-14, 41d5067 |
-| Mutants caught | 85% of all, 70% of control | 27 of 30, 19 of 20 (survivors 22, 23, 29, 104; run record 30) | 27 of 30, 16 of 20 | signoff-14, 41d5067 |
-| Gate enables cover their registers | all | 11 of 11 proved, both bad enables rejected | (one gate, not proved) | signoff-14, 41d5067 |
-| Gates, gated flops and enable cones in the netlist | table | 12 gates, all pass | 1 gate, 2,007 flops | signoff-14, 41d5067 |
-| `scan_en` timed in the shift mode | slack >= 0 | shift-mode setup +28.77 ns and hold +0.100 ns at sign-off | not timed | signoff-14, 41d5067 |
-| Scan shift through every chain | all chains | 17 chains flush; the bad netlists fail as expected | 17 chains | signoff-14, 41d5067 |
-| Four-state run, hand-off views | pass | pass, every bad input rejected | pass | signoff-14, 41d5067 |
-| ECO level: setup, slew and capacitance, port skew under the late rules | slack >= 0, limits, <= 0.5 ns | **-0.180 ns; SRAM input slew 0.634 ns, hold buffer 337 fF; 0.603 ns** | +0.194 ns; pass; 0.173 ns | route-14, e0e5c41 |
-| Everything else of the ECO level | as release 1.0 | LVS, gate simulation, IR drop, frozen checks and routing pass; DRC and mutants not finished; own checks not run | see below | |
+| Line and branch coverage | >= 90% | 98.0%, 95.4% | 98.4%, 96.3% | signoff-15, 8d55290 |
+| Mutants caught | 85% of all, 70% of control | 27 of 30, 18 of 20 (survivors 22, 23, 29, 104, 107); with the stream case of 0c97f0a 19 of 20 (104 left, run record 34) | 27 of 30, 16 of 20 | signoff-15, 8d55290; mut-34, 0c97f0a |
+| Gate enables cover their registers | all | 11 of 11 proved, both bad enables rejected | (one gate, not proved) | signoff-15, 8d55290 |
+| Gates, gated flops and enable cones in the netlist | table | 12 gates, all pass | 1 gate, 2,007 flops | signoff-15, 8d55290 |
+| `scan_en` timed in the shift mode | slack >= 0 | shift-mode setup +30.29 ns and hold +0.0997 ns at sign-off | not timed | signoff-15, 8d55290 |
+| Scan shift through every chain | all chains | 17 chains flush; the bad netlists fail as expected | 17 chains | signoff-15, 8d55290 |
+| Four-state run, hand-off views | pass | pass, every bad input rejected | pass | signoff-15, 8d55290 |
+| ECO level: sign-off | SIGNOFF PASS | PASS, 29 checks under the late rules, DRC and LVS included | PASS, 29 checks | signoff-15, 68ca94b |
+| ECO level: setup, hold, port skew, clock-pin slew | slack >= 0, <= 0.5 ns, <= 150 ps | +0.120 ns, +0.100 ns, 0.409 ns, 65.6 ps | +0.194, +0.103 ns, 0.173 ns, 132.2 ps | signoff-15, 68ca94b |
+| ECO level: power by group: clock tree, registers, logic, SRAMs | (figure) | 18.3, 20.9, 1.7, 0.08 mW | | signoff-15, 68ca94b |
+| ECO level: IR drop, utilisation, banned instances | <= 3%, 52% at freeze, 0 | 0.092%, 54.42% routed, 0 of 345,802 | 0.080%, 53.56%, 0 | signoff-15, 68ca94b |
+| ECO level: core insertion delay and skew, all sinks (own script, late rules) | <= 3.0 ns, <= 0.6 ns | **2.838 ns, 0.644 ns (skew missed)**; SRAM lead 0.041 to 0.215 ns | 2.609 ns, 0.422 ns | signoff-15, 68ca94b |
+| ECO level: scan shift, hand-off views | all chains, pass | 17 chains flush; every view check passes | pass | signoff-15, 68ca94b |
 
 ## Release 1.0
 
 The table gives each target with the latest measured figure, the run that
 produced it and the commit of the files that run used. Runs are described in
 [runs/](runs/). runs/signoff.csv holds the figures that the sign-off command
-recorded for release 1.1's frozen level (signoff-14); those of signoff-10
+recorded for release 1.1's two levels (signoff-15); those of signoff-10
 are in its commit, f48d0be.
 
 | Target | Limit | Measured | Run, commit |
@@ -151,21 +154,34 @@ are in its commit, f48d0be.
 
 ## Closed and open
 
-Release 1.1 is open. Its RTL, bench and function checks are complete, and
-its frozen level is signed off (signoff-14, SIGNOFF PASS, every own check
-and hand-off view passing). These items remain open or weak:
+Release 1.1's RTL, bench and function checks are complete, and both levels
+of signoff-15 end SIGNOFF PASS. These items remain open or weak:
 
-- The ECO level is not signed off: after the resizer's RSZ-0074 its second
-  repair round goes on without rebuffering, and sign-off fails setup
-  (-0.180 ns), an SRAM input slew, two hold buffers' capacitance and port
-  skew under the late rules (run record 33). Its own checks and hand-off
-  views were not run, and doc/integration.rst and doc/eco.rst still give
-  release 1.0's databases. tb/pending lists it.
-- `make signoff` was not run as one command for signoff-14. Its stages
-  were made by `make place`, `make gds` and the sign-off targets in one
-  clean clone, and the sign-off ran on route-14's equal databases.
+- The project's clock report on the ECO database fails its skew target:
+  0.644 ns over all sinks against 0.6 ns, from the boot2 SRAM clock pin
+  (2.194 ns) to the guard2 read registers (2.838 ns). Insertion (latest
+  2.838 ns of 3.0 ns), port skew and every sign-off clock check pass. Under
+  the late rules the guard2 read path needs its late capture clock, so the
+  frozen pads above those registers cannot simply be taken out, and the
+  ECO's useful skew may pad capture leaves up to the latest register. A
+  trial that gave those pads the tree's root buffer made the registers
+  later, not earlier (run record 34). tb/pending lists it.
+- `signoff run --release` was not run on signoff-15's databases, and
+  `make signoff` was not run as one command: the build was `make gds`,
+  restarted at the repair stage at a later commit, then the sign-off
+  targets of each level.
 - Of the design review's findings, F2 (aim the SRAM lead at its band) is
-  not changed. The SRAM leads of signoff-14 are 0.067 to 0.278 ns.
+  not changed. The SRAM leads of signoff-15 are 0.062 to 0.258 ns (frozen)
+  and 0.041 to 0.215 ns (ECO).
+- Control mutant 104 survives: it sets an action entry that is always
+  written again before it is read, so no stimulus can see it, and the
+  sign-off command's own proof of it ran out of time. The bench cases for
+  the column wait and the drain reload start their `bb_tready` stalls at
+  fixed `bb_` word counts, so a change of the reassembly pipeline's depth
+  would leave them passing without testing what they were written for.
+- The ECO's useful skew pads capture leaves before the setup repair, so it
+  also pads leaves that sizing alone might have mended (20 leaves, 38 pads
+  in signoff-15's first round).
 - The Murphi pipeline model of the mended admission rules explores its
   whole state space with no property failure or deadlock but misses three
   covers (doc/protocol_model.rst), and the reference model does not model
@@ -241,8 +257,8 @@ SG13G2 PDK is read from `$PDK_ROOT` and the platform views from
 The test command, which CI runs, is `.ci/run` (it calls `make ci`: the
 function checks of `signoff run` with coverage and mutants, the flow through
 global placement with its floorplan check, the four-state run with its bad
-case, and the early sign-off on the placed database; 16 min 58 s on a clean
-clone in run ci-16, at low priority beside a sign-off run). Other targets:
+case, and the early sign-off on the placed database; 15 min 3 s on a clean
+clone in run ci-17, at low priority beside a sign-off run). Other targets:
 
 | Target | Does |
 |---|---|
