@@ -218,9 +218,10 @@ G7). Runs are named as in the run list.
        with a buffer under each clone and a distribution of their own, and
        each clone is padded against its own registers.
      - gate-trial on release 1.0's placement (clock report), trial-rt
-       after routing, and signoff-14 at the frozen level (port skew
-       0.262 ns, clock-pin slew 62.9 ps, own clock report 2.758 ns and
-       0.548 ns). The ECO level of release 1.1 is not built.
+       after routing, and signoff-15 (frozen level: port skew 0.250 ns,
+       clock-pin slew 63.7 ps, own clock report 2.519 ns and 0.510 ns;
+       ECO level: port skew 0.409 ns, clock-pin slew 65.6 ps, own clock
+       report 2.838 ns and 0.644 ns, the skew missed).
    * - P4
      - With no case analysis in shift mode, ``scan_en`` to the ring
        chain's 293 scan enables falls only under the latency-free
@@ -243,8 +244,9 @@ G7). Runs are named as in the run list.
        leads up to 0.263 ns.
      - moderate
      - The SRAM lead is aimed at the middle of its band.
-     - Not changed. signoff-14's clock report reads SRAM leads of 0.067
-       to 0.278 ns and a skew of 0.548 ns.
+     - Not changed. signoff-15's clock report reads SRAM leads of 0.062
+       to 0.258 ns and a skew of 0.510 ns (frozen), and 0.041 to 0.215 ns
+       and 0.644 ns (ECO).
    * - F3
      - The clock tree stage gave two results on two hosts of the same
        processor model.
@@ -269,7 +271,8 @@ G7). Runs are named as in the run list.
      - moderate
      - The bootstrap's flops draw 1.0 uW at a gate that is open on 25% of
        the edges, so a gate open on 1% leaves about 0.04 uW a flop.
-     - power-grp; signoff-14 reads 40.875 mW at the frozen level.
+     - power-grp; signoff-15 reads 39.730 mW at the frozen level and
+       41.074 mW at the ECO level.
    * - G3
      - A multicycle of 5 from ``scan_en`` without ``-hold 4`` moves the
        hold check, and a ``scan_en`` case analysis left in ``shift``
@@ -294,8 +297,8 @@ G7). Runs are named as in the run list.
      - The bad case also ties every gate's enable to 0, and the failing
        chains are taken from the netlist.
      - Scan shift simulation's bad case, on signoff-10's netlist exactly
-       chains 4, 8, 12, 13 and 14, and on signoff-14's netlist exactly the
-       16 core chains, as the netlist's gated flops give.
+       chains 4, 8, 12, 13 and 14, and on signoff-15's frozen netlist
+       exactly the 16 core chains, as the netlist's gated flops give.
    * - G6
      - ``start_next`` compares against ``pending``, which has no reset.
      - minor
