@@ -194,6 +194,20 @@ was stopped. The miss is listed in ``tb/pending``. A bound of the useful
 skew by the earliest sink plus the skew target, and a later SRAM clock for
 the boot SRAMs, are the next things to try.
 
+The release bars were then applied to both levels' databases in the same
+clone, with ``signoff run --release``, at 7c1c871 (frozen) and 49964f9
+(ECO), where only documents and the pending list had changed::
+
+    SIGNOFF PASS tfe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS tfe_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Their mutant runs, with the stream case of 0c97f0a, catch 27 of 30 and 19
+of 20 control mutants at both levels. A first ECO release run stopped with
+SIGNOFF ERROR, because the pending row for the ECO's clock report was keyed
+``tfe_eco:clock_report`` and sign-off reads a key that starts with a
+configuration's name as one of its checks. The row is now
+``clock_report:eco``.
+
 6. Trials on route-14's ECO
 ===========================
 

@@ -130,6 +130,11 @@ ci-17       b45b1e1     ``.ci/run`` on a clean clone, empty HOME      passes in 
                                                                       beside the ECO's sign-off
 eco-15      68ca94b     ``make eco-signoff`` on signoff-15's ECO      SIGNOFF PASS, 29 checks (ECO level,
                                                                       late rules)
+release-8   7c1c871     ``signoff run --release`` on signoff-15,      SIGNOFF PASS, 29 checks, nothing open
+                        frozen level                                  (DRC 1,054 s); mutants 27 of 30 and
+                                                                      19 of 20
+release-9   49964f9     ``signoff run --release`` on signoff-15,      SIGNOFF PASS, 30 checks, nothing open
+                        ECO level                                     (DRC 1,212 s)
 ==========  ==========  ============================================  ======================================
 
 Records:

@@ -59,7 +59,9 @@ where setup needs it, and a repeater drives the tree loads across an SRAM
 (doc/eco.rst). Its scan shift, utilisation and hand-off view checks pass,
 but the project's clock report fails its skew target at this level:
 0.644 ns over all sinks against 0.6 ns (see Closed and open).
-`signoff run --release` was not run on either level's databases.
+`signoff run --release` then passed at both levels on the same databases,
+with nothing open (runs release-8 and release-9, at 7c1c871 and 49964f9,
+where only documents and the pending list had changed).
 
 A rebuild on one machine gives the same design. A second build of f48d0be
 (run rebuild-4) gave every stage file of both levels, through both GDS
@@ -93,7 +95,7 @@ named for the ECO level.
 | Bench on the RTL | pass | twelve runs pass, bench_cycles 827,608; the runs for the seven defects fail on the RTL before the mends | nine runs pass, 827,608 | signoff-15, 8d55290; bench-23; run record 34 |
 | Ingress words per cycle of `tun_tvalid`, lossless, 4-word packets and up | >= 1.0 | 1.000 at 4, 5, 6, 7, 8, 10 and 12 words and a 4 to 7 mix | 0.294 at 4 words, 1.000 from 10 | func-23, 15cde6e |
 | Line and branch coverage | >= 90% | 98.0%, 95.4% | 98.4%, 96.3% | signoff-15, 8d55290 |
-| Mutants caught | 85% of all, 70% of control | 27 of 30, 18 of 20 (survivors 22, 23, 29, 104, 107); with the stream case of 0c97f0a 19 of 20 (104 left, run record 34) | 27 of 30, 16 of 20 | signoff-15, 8d55290; mut-34, 0c97f0a |
+| Mutants caught | 85% of all, 70% of control | 27 of 30, 18 of 20 (survivors 22, 23, 29, 104, 107); with the stream case of 0c97f0a 19 of 20 (104 left, run record 34) | 27 of 30, 16 of 20 | signoff-15, 8d55290; mut-34 and release-8, 0c97f0a and 7c1c871 |
 | Gate enables cover their registers | all | 11 of 11 proved, both bad enables rejected | (one gate, not proved) | signoff-15, 8d55290 |
 | Gates, gated flops and enable cones in the netlist | table | 12 gates, all pass | 1 gate, 2,007 flops | signoff-15, 8d55290 |
 | `scan_en` timed in the shift mode | slack >= 0 | shift-mode setup +30.29 ns and hold +0.0997 ns at sign-off | not timed | signoff-15, 8d55290 |
@@ -166,10 +168,9 @@ of signoff-15 end SIGNOFF PASS. These items remain open or weak:
   ECO's useful skew may pad capture leaves up to the latest register. A
   trial that gave those pads the tree's root buffer made the registers
   later, not earlier (run record 34). tb/pending lists it.
-- `signoff run --release` was not run on signoff-15's databases, and
-  `make signoff` was not run as one command: the build was `make gds`,
-  restarted at the repair stage at a later commit, then the sign-off
-  targets of each level.
+- `make signoff` was not run as one command for signoff-15: the build was
+  `make gds`, restarted at the repair stage at a later commit, then the
+  sign-off targets of each level.
 - Of the design review's findings, F2 (aim the SRAM lead at its band) is
   not changed. The SRAM leads of signoff-15 are 0.062 to 0.258 ns (frozen)
   and 0.041 to 0.215 ns (ECO).
