@@ -450,8 +450,11 @@ puts "eco: [count_touched_nets] nets touched by the swap"
 # skew target. A buffer with most of its loads across an SRAM and a detour
 # over ECO_MOVE_DETOUR is moved to those loads, deepest level first, so that
 # a driver whose loads have all moved follows them. Only the tree net above
-# it then goes round, with a single load. The moved buffers are listed as
-# the ECO's clock tree changes.
+# it then goes round, with a single load. The loads on the buffer's own side
+# keep a copy of it in its old place, on the same input net. Left on the
+# moved buffer, they were fed back round the SRAM and became the latest
+# sinks, 0.64 ns after the boot SRAM clock pins in signoff-15's ECO. The
+# moved buffers and their copies are listed as the ECO's clock tree changes.
 proc cell_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -488,6 +491,7 @@ while {[llength $queue]} {
 }
 
 set moved_buffers {}
+set split_buffers {}
 set repeaters {}
 set move_report [open $reports_dir/eco_clock_moves.txt w]
 foreach net [lreverse $tree_nets] {
@@ -548,6 +552,7 @@ foreach net [lreverse $tree_nets] {
       set target_y [expr {min($target_y, $y0 - $clearance)}]
     }
     set box [$driver getBBox]
+    lassign [$driver getLocation] old_x old_y
     $driver setLocation [expr {int($target_x - [$box getDX] / 2)}] [expr {int($target_y - [$box getDY] / 2)}]
     lappend moved_buffers [$driver getName]
     dict set moved_way [$driver getName] $way_round
@@ -555,6 +560,38 @@ foreach net [lreverse $tree_nets] {
       [$driver getName] [llength $across] [llength $loads] $macro_name [expr {$detour / double($units)}] \
       [expr {$driver_x / double($units)}] [expr {$driver_y / double($units)}] \
       [expr {$target_x / double($units)}] [expr {$target_y / double($units)}]]
+
+    # Copy in the old place for the loads that stay
+    set staying {}
+    foreach load $loads {
+      if {$load ni $across} {
+        lappend staying [lindex $load 2]
+      }
+    }
+    if {[llength $staying]} {
+      set count [expr {[llength $split_buffers] + 1}]
+      set copy [odb::dbInst_create $block [$driver getMaster] eco_clock_split_$count]
+      $copy setOrient [$driver getOrient]
+      $copy setLocation $old_x $old_y
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect [[$driver findITerm A] getNet]
+      set copy_net [odb::dbNet_create $block eco_clock_split_net_$count]
+      $copy_net setSigType CLOCK
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $copy_net setNonDefaultRule [$net getNonDefaultRule]
+      }
+      [$copy findITerm X] connect $copy_net
+      foreach pin $staying {
+        set slash [string last / $pin]
+        set load_name [string range $pin 0 [expr {$slash - 1}]]
+        set iterm [[$block findInst $load_name] findITerm [string range $pin [expr {$slash + 1}] end]]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      lappend split_buffers [$copy getName]
+      puts $move_report [format "%-32s copy of %s in its old place, drives %s" \
+        [$copy getName] [$driver getName] [join $staying " "]]
+    }
     break
   }
 }
@@ -598,16 +635,18 @@ dict for {parent_name group} $repeaters {
     [expr {$x / double($units)}] [expr {$y / double($units)}]]
 }
 close $move_report
+global_connect
 set except_report [open $reports_dir/eco_frozen_except.txt a]
-foreach name [concat $removed_pads $moved_buffers $repeated] {
+foreach name [concat $removed_pads $moved_buffers $split_buffers $repeated] {
   puts $except_report $name
 }
 close $except_report
-puts "eco: [llength $moved_buffers] register tree buffers moved across an SRAM and [llength $repeated] repeaters added, listed in $reports_dir/eco_clock_moves.txt"
+puts [format "eco: %d register tree buffers moved across an SRAM, %d copies left for their other loads and %d repeaters\
+  added, listed in %s" [llength $moved_buffers] [llength $split_buffers] [llength $repeated] $reports_dir/eco_clock_moves.txt]
 
 # The legaliser holds the start's cells in place, but not the moved buffers
 set reference $start_place
-foreach name [concat $moved_buffers $repeated] {
+foreach name [concat $moved_buffers $split_buffers $repeated] {
   dict set reference $name [list moved]
 }
 legalise $reference

@@ -55,24 +55,33 @@ proc useful_skew {} {
   }
 
   # A padded leaf's registers stay within ECO_SKEW_ROOM of the register mean,
-  # or at most as late as the latest register, so that neither the port skew
-  # nor the tree's skew grows
+  # or at most as late as the latest register, so that the port skew does
+  # not grow. In signoff-15's ECO the latest register was already 0.64 ns
+  # after the earliest sink, an SRAM clock pin, and the pads took 11 leaves
+  # to within 0.06 ns of it. The tree's spread is therefore also held to
+  # ECO_SKEW_LIMIT from the earliest sink, SRAM clock pins included.
   sta::worst_slack_cmd max
   set sinks {}
+  set earliest ""
   foreach pin [all_registers -clock core_clk -clock_pins] {
     set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
-    if {![$master isBlock] && ![string match *lgcp* [$master getName]]} {
-      set time [pad_latency $pin]
-      if {$time ne ""} {
-        lappend sinks $time
-      }
+    if {[string match *lgcp* [$master getName]]} {
+      continue
+    }
+    set time [pad_latency $pin]
+    if {$time eq ""} {
+      error "eco repair: [get_full_name $pin] has no propagated arrival"
+    }
+    set earliest [expr {$earliest eq "" ? $time : min($earliest, $time)}]
+    if {![$master isBlock]} {
+      lappend sinks $time
     }
   }
   if {![llength $sinks]} {
     error "eco repair: no register clock arrival found"
   }
-  set ceiling [expr {max([tcl::mathop::+ {*}$sinks] / [llength $sinks] + $::env(ECO_SKEW_ROOM), \
-    [tcl::mathfunc::max {*}$sinks])}]
+  set ceiling [expr {min(max([tcl::mathop::+ {*}$sinks] / [llength $sinks] + $::env(ECO_SKEW_ROOM), \
+    [tcl::mathfunc::max {*}$sinks]), $earliest + $::env(ECO_SKEW_LIMIT))}]
 
   # Worst setup slack at the registers of each capture leaf
   set leaves {}
@@ -93,7 +102,7 @@ proc useful_skew {} {
   }
 
   set report [open $::reports_dir/eco_useful_skew_$out.txt w]
-  puts $report [format "latest arrival allowed %.3f ns" $ceiling]
+  puts $report [format "latest arrival allowed %.3f ns, earliest sink %.3f ns" $ceiling $earliest]
   dict for {name worst} $leaves {
     set leaf [$block findInst $name]
     set pins {}

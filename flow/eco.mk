@@ -14,16 +14,20 @@ ECO_MOVE_DETOUR := 500
 # Drives the loads across an SRAM from the SRAM's end
 ECO_CLOCK_REPEATER := sg13g2_buf_16
 # A capture leaf padded for setup stays within this of the register mean
-# (ns), or at most as late as the latest register, so that neither the port
-# skew (limit 0.5 ns) nor the tree's skew (target 0.6 ns) grows
+# (ns), or at most as late as the latest register, so that the port skew
+# (limit 0.5 ns) does not grow
 ECO_SKEW_ROOM := 0.25
+# and within this of the earliest sink (ns), SRAM clock pins included, which
+# leaves 0.05 ns of the tree's skew target for the routing of the pads
+ECO_SKEW_LIMIT := 0.55
 
 CHECK_BANNED := openroad -no_init -no_splash -exit -python eco/check_banned.py \
                 --banned $(ECO_KIT)/banned_cells.txt
 CHECK_NAMES  := python3 eco/check_names.py
 ECO_ENV      := env BUILD_DIR=$(ECO_DIR) ECO_START=$(ECO_START) ECO_KIT=$(ECO_KIT) \
                 RC_TCL=$(ECO_KIT)/setRC.tcl ECO_MOVE_DETOUR=$(ECO_MOVE_DETOUR) \
-                ECO_CLOCK_REPEATER=$(ECO_CLOCK_REPEATER) ECO_SKEW_ROOM=$(ECO_SKEW_ROOM)
+                ECO_CLOCK_REPEATER=$(ECO_CLOCK_REPEATER) ECO_SKEW_ROOM=$(ECO_SKEW_ROOM) \
+                ECO_SKEW_LIMIT=$(ECO_SKEW_LIMIT)
 
 # Runs an ECO step into its log and shows the end of the log when it fails
 eco_run = mkdir -p $(ECO_LOGS) && { /usr/bin/time -f "$(1) %e s %M kB" $(ECO_ENV) $(2) > $(ECO_LOGS)/$(1).log 2>&1 \
