@@ -218,10 +218,10 @@ G7). Runs are named as in the run list.
        with a buffer under each clone and a distribution of their own, and
        each clone is padded against its own registers.
      - gate-trial on release 1.0's placement (clock report), trial-rt
-       after routing, and signoff-15 (frozen level: port skew 0.250 ns,
-       clock-pin slew 63.7 ps, own clock report 2.519 ns and 0.510 ns;
-       ECO level: port skew 0.409 ns, clock-pin slew 65.6 ps, own clock
-       report 2.838 ns and 0.644 ns, the skew missed).
+       after routing, signoff-15 (frozen level: port skew 0.250 ns,
+       clock-pin slew 63.7 ps, own clock report 2.519 ns and 0.510 ns)
+       and signoff-16 (ECO level: port skew 0.342 ns, clock-pin slew
+       64.0 ps, own clock report 2.738 ns and 0.573 ns).
    * - P4
      - With no case analysis in shift mode, ``scan_en`` to the ring
        chain's 293 scan enables falls only under the latency-free
@@ -244,9 +244,9 @@ G7). Runs are named as in the run list.
        leads up to 0.263 ns.
      - moderate
      - The SRAM lead is aimed at the middle of its band.
-     - Not changed. signoff-15's clock report reads SRAM leads of 0.062
-       to 0.258 ns and a skew of 0.510 ns (frozen), and 0.041 to 0.215 ns
-       and 0.644 ns (ECO).
+     - Not changed. The clock report reads SRAM leads of 0.062 to
+       0.258 ns and a skew of 0.510 ns at the frozen level (signoff-15),
+       and 0.023 to 0.215 ns and 0.573 ns at the ECO level (signoff-16).
    * - F3
      - The clock tree stage gave two results on two hosts of the same
        processor model.
@@ -272,7 +272,7 @@ G7). Runs are named as in the run list.
      - The bootstrap's flops draw 1.0 uW at a gate that is open on 25% of
        the edges, so a gate open on 1% leaves about 0.04 uW a flop.
      - power-grp; signoff-15 reads 39.730 mW at the frozen level and
-       41.074 mW at the ECO level.
+       signoff-16 41.010 mW at the ECO level.
    * - G3
      - A multicycle of 5 from ``scan_en`` without ``-hold 4`` moves the
        hold check, and a ``scan_en`` case analysis left in ``shift``

@@ -246,6 +246,9 @@ SRAM's nearer free end is longer than the direct way by more than
   centroid of those loads, clear of the SRAM's halo, and is legalised with
   the other cells of the start held in place. Because the deepest level
   goes first, a driver whose loads have all moved follows them.
+* The loads of a moved driver that lie on its own side are given a copy of
+  the driver (``eco_clock_split_N``) in its old place, on the same input
+  net, so that their clock keeps the frozen path.
 * When half or fewer lie across, the driver stays and those loads get a
   repeater (``ECO_CLOCK_REPEATER``, sg13g2_buf_16) at the SRAM's free end,
   halfway up its side.
@@ -274,6 +277,13 @@ The fourth row left ``clkbuf_7_42__f_core_clk_regs`` without a repeater,
 and the global route gave that net 0.413 pF against 0.274 pF in the first
 row, so its two loads across the SRAM came latest.
 
+Without the copy, the moved buffer's net goes back round the SRAM to the
+loads left behind, and their registers come last. In the release 1.1 ECO
+these are ``clkbuf_7_72__f_core_clk_regs``'s two other loads, above the
+emitter's ``boot_left`` registers and the guard2 read registers. Their late
+capture clock also draws delay cells into the ``boot_left`` paths at the
+first hold repair (run record "Run signoff-16").
+
 Useful skew
 -----------
 
@@ -286,8 +296,12 @@ each round, on the extracted parasitics, ``eco/repair.tcl`` therefore finds
 the capture leaf buffer of every register below the setup margin
 (``ROUTE_SETUP_MARGIN``, 0.2 ns) and pads it with the frozen flow's delay
 buffers, by no more than the setup slack of the paths that the leaf's
-registers launch, less the margin, and no further than ``ECO_SKEW_ROOM``
-(0.25 ns) past the register mean. The repair of hold follows. The leaves
+registers launch, less the margin. A padded leaf's registers come no later
+than ``ECO_SKEW_ROOM`` (0.25 ns) past the register mean, or the latest
+register where that is later, so that the port skew does not grow. They
+also come no later than ``ECO_SKEW_LIMIT`` (0.55 ns) after the earliest
+sink, SRAM clock pins included, which leaves 0.05 ns of the skew target for
+the routing of the pads. The repair of hold follows. The leaves
 padded are written to ``eco_useful_skew_ROUND.txt`` and the pads to
 ``eco_useful_skew_pads_ROUND.txt`` in ``build/tfe_eco/reports``.
 
@@ -316,11 +330,11 @@ routes the SRAM nets again.
 Changes
 ==============================================================================
 
-The changes that the ECO made in run signoff-15 are counted below, from the
+The changes that the ECO made in run signoff-16 are counted below, from the
 step logs and reports of that run.
 
 ========================================== ===================================
-Change                                     signoff-15
+Change                                     signoff-16
 ========================================== ===================================
 Banned instances in the frozen database    45,417
 Instances swapped to the next drive        45,062
@@ -329,14 +343,16 @@ Registers behind the remapped cells        522
 Cells moved by the first legalisation      23,300, by at most 52.9 um
 Clock pads removed                         0
 Register tree buffers moved                2, by up to 1,270 um
+Copies left for their other loads          1
 Clock repeaters added                      4
-Clock pads for useful skew                 38, ahead of 20 capture leaves,
+Clock pads for useful skew                 20, ahead of 14 capture leaves,
                                            all in the first repair round
-Antenna buffers                            4, in the first repair round
-Hold buffers added                         2,655 (2,531 before routing, 118
-                                           in the first repair round, 6 in
+Antenna buffers                            3, 2 in the first repair round
+                                           and 1 in the second
+Hold buffers added                         2,613 (2,520 before routing, 90
+                                           in the first repair round, 3 in
                                            the second)
-Banned instances left                      0 of 345,802 instances
+Banned instances left                      0 of 345,809 instances
 ========================================== ===================================
 
 ==============================================================================
@@ -388,16 +404,16 @@ The logic comparison follows the gate functions in front of each register,
 so it reports the registers behind the remapped cells and not the cells
 themselves. ``eco.tcl`` writes the registers to
 ``build/tfe_eco/reports/eco_frozen_except.txt``, a bus named whole where
-every bit changed, and appends the removed pads, the moved buffers and the
-repeaters. Each repair round lists its useful-skew pads, and
+every bit changed, and appends the removed pads, the moved buffers, their
+copies and the repeaters. Each repair round lists its useful-skew pads, and
 ``eco/clock_loads.py`` adds every clock cell whose driver one of those
 cells took or left, found from the start and final databases.
 ``eco/frozen_except.py`` turns the lists into
 ``build/tfe_eco/frozen_except.toml`` and stops if a name appears twice, and
 the configuration includes that file, so the list follows the frozen
-netlist of each build. In run signoff-15 the list held 328 names: 262 for
-the 522 registers, the 2 moved buffers and 4 repeaters, 38 pads and 22
-clock cells with a new driver.
+netlist of each build. In run signoff-16 the list held 308 names: 262 for
+the 522 registers, the 2 moved buffers, 1 copy and 4 repeaters, 20 pads
+and 19 clock cells with a new driver.
 
 ==============================================================================
 Checks
@@ -427,31 +443,32 @@ Sign-off, all other      Every check of the frozen design, on the same
 Figures
 ==============================================================================
 
-The ECO was last run on the frozen database of run signoff-15 (release
-1.1), whose frozen level was signed off at commit 8d55290 and whose ECO
-level at 68ca94b. The figures of both levels are listed below beside those
-of release 1.0 (run signoff-10, commit f48d0be), each column headed by the
-run that gave it. The ECO is judged with the late rules.
+The ECO was last run in run signoff-16 at commit 1cd3e73, on the frozen
+database of run signoff-15 (release 1.1), whose frozen level was signed off
+at commit 8d55290 and again, with the same figures, at 1cd3e73. The figures
+of both levels are listed below beside those of release 1.0 (run
+signoff-10, commit f48d0be), each column headed by the run that gave it.
+The ECO is judged with the late rules.
 
 ================================ =========== =========== =========== =========== ======================
 Figure                           Frozen,     ECO,        Frozen,     ECO,        Limit
-                                 signoff-15  signoff-15  signoff-10  signoff-10
+                                 signoff-15  signoff-16  signoff-10  signoff-10
 ================================ =========== =========== =========== =========== ======================
 Sign-off verdict                 PASS, 28    PASS, 29    PASS, 28    PASS, 29    SIGNOFF PASS
                                  checks      checks      checks      checks
-Setup slack, worst (ns)          +0.329      +0.120      +0.215      +0.194      >= 0
-Hold slack, worst (ns)           +0.0997     +0.100      +0.096      +0.103      >= 0
-Clock skew, sign-off (ns)        0.396       0.604       0.414       0.337
-Clock skew, own report (ns)      0.510       0.644       0.539       0.422       <= 0.6
-Latest sink, own report (ns)     2.519       2.838       2.598       2.609       <= 3.0
-SRAM clock lead (ns)             0.062 to    0.041 to    0.185 to    0.143 to    about 0.2
+Setup slack, worst (ns)          +0.329      +0.081      +0.215      +0.194      >= 0
+Hold slack, worst (ns)           +0.0997     +0.0998     +0.096      +0.103      >= 0
+Clock skew, sign-off (ns)        0.396       0.528       0.414       0.337
+Clock skew, own report (ns)      0.510       0.573       0.539       0.422       <= 0.6
+Latest sink, own report (ns)     2.519       2.738       2.598       2.609       <= 3.0
+SRAM clock lead (ns)             0.062 to    0.023 to    0.185 to    0.143 to    about 0.2
                                  0.258       0.215       0.263       0.229
-Port skew (ns)                   0.250       0.409       0.267       0.173       <= 0.5
-Clock-pin slew, typical (ps)     63.7        65.6        131.0       132.2       <= 150
-IR drop (%)                      0.086       0.092       0.077       0.080       <= 3
-Power, workload (mW)             39.7        41.1        66.8        67.8        <= 50.0 (goal, 1.1)
-Standard-cell area (um2)         1,322,491   1,507,427   1,303,229   1,443,745
-Utilisation, routed (%)          51.93       54.42       51.67       53.56
+Port skew (ns)                   0.250       0.342       0.267       0.173       <= 0.5
+Clock-pin slew, typical (ps)     63.7        64.0        131.0       132.2       <= 150
+IR drop (%)                      0.086       0.094       0.077       0.080       <= 3
+Power, workload (mW)             39.7        41.0        66.8        67.8        <= 50.0 (goal, 1.1)
+Standard-cell area (um2)         1,322,491   1,506,141   1,303,229   1,443,745
+Utilisation, routed (%)          51.93       54.41       51.67       53.56
 Die area (um2)                   7,531,342   7,531,342   7,531,342   7,531,342   7,531,000 to 7,531,700
 Banned instances                 45,417      0           45,492      0           0 after the ECO
 DRC, LVS                         clean       clean       clean       clean       clean
@@ -460,16 +477,15 @@ DRC, LVS                         clean       clean       clean       clean      
 The SRAM clock lead is counted from the SRAM clock pin to the mean arrival
 at the registers, in the project's clock report. The lead serves the read
 path, whose data leave the SRAM after its clock. The own report's skew of
-the ECO level, 0.644 ns, misses its target. It runs from the boot2 SRAM
-clock pin (2.194 ns) to the guard2 read registers (2.838 ns), whose leaf
-captures the guard2 read path and needs its late clock under the late
-rules (run record "Run signoff-15").
+the ECO level runs from the guard2 SRAM clock pin (2.165 ns) to a tunnel
+ingress register behind the repeater at the parity SRAM (2.738 ns).
 
-The worst capacitance after the ECO, 61.9 fF at ``u_matrix0.u_macro/A_DOUT[25]``,
-is 2.1 fF under the limit. The repair buffers SRAM outputs over 48 fF
-before its last reroute, and an output whose net that reroute loads more is
-judged only by the limit check after it. This net was traced in the
-databases of signoff-8. It runs from the SRAM pin to one NAND2 input, about
+The worst capacitance after the ECO of signoff-16 is 51.7 fF, at
+``u_parity.u_macro/A_DOUT[5]``, against the limit of 64 fF. The repair
+buffers SRAM outputs over 48 fF before its last reroute, and an output whose
+net that reroute loads more is judged only by the limit check after it. In
+signoff-8 that left 61.9 fF at ``u_matrix0.u_macro/A_DOUT[25]``, a net traced
+in the databases of that run. It runs from the SRAM pin to one NAND2 input, about
 216 um in every ECO step, and the flow's extraction before the second repair
 round gave it 30.9 fF of wire at the slow corner, so it was not buffered.
 That round's reroute moved its 173 um run on Metal3 from y = 1,856.40 um to
@@ -478,21 +494,21 @@ the extracted wire capacitance rose to 56.4 fF, as in sign-off's extraction.
 The load follows the neighbours of the track that the last reroute picks, so
 a threshold judged on the route before it does not bound it.
 
-The timing along the ECO's steps in signoff-15 is listed below. Setup and
+The timing along the ECO's steps in signoff-16 is listed below. Setup and
 hold are the worst slacks over both corners of one flow session, in ns,
 except in the last row, which gives the sign-off command's figures.
 
 =========================== ==================== ================ ==============
-Stage, signoff-15           Parasitics           Setup            Hold
+Stage, signoff-16           Parasitics           Setup            Hold
 =========================== ==================== ================ ==============
 Frozen, late rules          extraction           -0.372           +0.092
-Swapped                     placement estimate   -1.145           -0.658
+Swapped                     placement estimate   -1.145           -0.611
 Repaired                    placement estimate   -0.044           +0.049
 Globally routed             global route         -0.544           +0.015
-Routed                      extraction           -0.472           +0.000
-First repair round          extraction           +0.120           +0.092
-Second repair round         extraction           +0.120           +0.100
-Sign-off, late rules        extraction           +0.120           +0.100
+Routed                      extraction           -0.210           +0.036
+First repair round          extraction           -0.028           +0.096
+Second repair round         extraction           +0.081           +0.100
+Sign-off, late rules        extraction           +0.081           +0.0998
 =========================== ==================== ================ ==============
 
 The flow times ``scan_en`` under a set_max_delay, because it leaves

@@ -24,11 +24,11 @@ ended SIGNOFF PASS with 28 checks passed, as a recorded run and not under the
 release bars. Figures marked signoff-15 are from that run and the hand-off
 views that it built.
 
-The ECO level of release 1.1 is the database of the same run's ECO, signed
-off at commit 68ca94b with SIGNOFF PASS and 29 checks under the late rules.
-Its own clock report misses the skew target (0.644 ns against 0.6 ns), as
-given below. Figures of the ECO level are marked "ECO, signoff-15"; the
-hand-off view figures of these notes are the frozen level's.
+The ECO level of release 1.1 is the ECO of that frozen database in run
+signoff-16, built and signed off at commit 1cd3e73 with SIGNOFF PASS and 29
+checks under the late rules. Its own clock report passes. Figures of the
+ECO level are marked "ECO, signoff-16"; the hand-off view figures of these
+notes are the frozen level's.
 
 ==============================================================================
 Outline and macros
@@ -141,8 +141,8 @@ pins. Static IR drop is judged with voltage sources where those straps cross
 the pins, at a TopMetal2 pitch of 180 um for each net, with VDD at
 y = 45 + 180k um and VSS at y = 135 + 180k um (``scripts/power_sources.py``,
 written to ``signoff/tfe_power.toml``). The block is signed off at 3% drop per
-rail. In signoff-15 the frozen level's own drop was 0.086% (1.034 mV, on
-VDD) and the ECO level's 0.092% (1.103 mV). The chip grid
+rail. The frozen level's own drop was 0.086% (1.034 mV, on VDD, signoff-15)
+and the ECO level's 0.094% (1.133 mV, on VDD) (signoff-16). The chip grid
 may use the rest of the 3% at both levels, and the drops of the chip grid and
 of the block add. A wider TopMetal2 pitch, or straps that do not reach every
 crossing, means the block must be checked again.
@@ -183,21 +183,20 @@ Clock           Slow                      Typical                   Fast
 
 The spread includes the SRAM clock pins, which the tree leads on purpose. The
 figures of the tree are listed below, those of the project's clock report at
-the slow corner with derates. The ECO level's skew with the SRAMs misses
-the 0.6 ns target.
+the slow corner with derates.
 
 ==================================== ===================== ==================
-Figure                               Frozen, signoff-15    ECO, signoff-15
+Figure                               Frozen, signoff-15    ECO, signoff-16
 ==================================== ===================== ==================
-Skew over the registers (sign-off)   0.396 ns              0.604 ns
-Skew with the SRAMs (own report)     0.510 ns              0.644 ns
-Latest sink (own report)             2.519 ns              2.838 ns
-Port registers from the mean         0.250 ns              0.409 ns
+Skew over the registers (sign-off)   0.396 ns              0.528 ns
+Skew with the SRAMs (own report)     0.510 ns              0.573 ns
+Latest sink (own report)             2.519 ns              2.738 ns
+Port registers from the mean         0.250 ns              0.342 ns
 ==================================== ===================== ==================
 
 The sign-off port skew is the largest over both modes and the three corners.
-In signoff-15 it comes from ``shift`` at the typical corner, and the
-``func`` figure is 0.171 ns (slow). The limits are 3.0 ns insertion and
+At the frozen level (signoff-15) it comes from ``shift`` at the typical
+corner, and the ``func`` figure is 0.171 ns (slow). The limits are 3.0 ns insertion and
 0.6 ns skew.
 
 Port budgets count from the mean clock arrival at the registers, so the chip

@@ -451,9 +451,8 @@ puts "eco: [count_touched_nets] nets touched by the swap"
 # over ECO_MOVE_DETOUR is moved to those loads, deepest level first, so that
 # a driver whose loads have all moved follows them. Only the tree net above
 # it then goes round, with a single load. The loads on the buffer's own side
-# keep a copy of it in its old place, on the same input net. Left on the
-# moved buffer, they were fed back round the SRAM and became the latest
-# sinks, 0.64 ns after the boot SRAM clock pins in signoff-15's ECO. The
+# keep a copy of it in its old place, on the same input net, since on the
+# moved buffer they would be fed back round the SRAM and arrive last. The
 # moved buffers and their copies are listed as the ECO's clock tree changes.
 proc cell_center {inst} {
   set box [$inst getBBox]

@@ -56,10 +56,9 @@ proc useful_skew {} {
 
   # A padded leaf's registers stay within ECO_SKEW_ROOM of the register mean,
   # or at most as late as the latest register, so that the port skew does
-  # not grow. In signoff-15's ECO the latest register was already 0.64 ns
-  # after the earliest sink, an SRAM clock pin, and the pads took 11 leaves
-  # to within 0.06 ns of it. The tree's spread is therefore also held to
-  # ECO_SKEW_LIMIT from the earliest sink, SRAM clock pins included.
+  # not grow. They also stay within ECO_SKEW_LIMIT of the earliest sink, SRAM
+  # clock pins included, since the latest register may already be late and
+  # the tree's skew target counts every sink.
   sta::worst_slack_cmd max
   set sinks {}
   set earliest ""

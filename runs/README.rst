@@ -135,6 +135,13 @@ release-8   7c1c871     ``signoff run --release`` on signoff-15,      SIGNOFF PA
                                                                       19 of 20
 release-9   49964f9     ``signoff run --release`` on signoff-15,      SIGNOFF PASS, 30 checks, nothing open
                         ECO level                                     (DRC 1,212 s)
+signoff-16  1cd3e73     ``make signoff-frozen`` on signoff-15's       SIGNOFF PASS, 28 checks (frozen
+                        frozen build in a clean clone                 level), figures equal to signoff-15's;
+                                                                      own checks and hand-off views pass
+eco-16      1cd3e73     ``make signoff-eco`` on signoff-16's ECO      SIGNOFF PASS, 29 checks (ECO level,
+                                                                      late rules); own clock report passes
+ci-18       1cd3e73     ``.ci/run`` on a clean clone, empty HOME      passes in 21 min 5 s, at low priority
+                                                                      beside the ECO's sign-off
 ==========  ==========  ============================================  ======================================
 
 Records:
@@ -210,6 +217,9 @@ Records:
   level, and the ECO's clock pads, repeaters, useful skew and antenna
   buffers with their trials on route-14 (signoff-15, grt-15a to grt-15e,
   eco-15a to eco-15e, mut-34).
+* ``35_signoff_sixteenth.rst``: the ECO's clock skew miss, the copy left for
+  the loads of a moved tree buffer and the useful skew bound, and sign-off
+  of both levels (signoff-16, grt-16).
 
 ``layout.png`` is written by ``scripts/layout_image.py`` (``make
 layout-image``) from the frozen GDS of run signoff-15.

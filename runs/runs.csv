@@ -70,3 +70,6 @@ signoff-15,2026-12-25,8d55290,final,0.329,0.000,0.100,0,0,1322491,clean clone; m
 mut-34,2026-12-25,0c97f0a,rtl,,,,,,,signoff run --only design bench mutants on the stream case with two drains ending under bb_tready back-pressure; control mutant 107 caught; survivors 22 23 29 104 (104 changes nothing that is read)
 eco-15f,2026-12-25,68ca94b,eco_repair_2,,,,,,,scripted trial (not committed) on signoff-15's first ECO round: clock pads above registers later than the earliest sink plus 0.55 ns given sg13g2_buf_16; the guard2 read registers came later (2.844 against 2.838 ns) and useful-skew pads were among those sized; stopped before routing
 signoff-15-eco,2026-12-25,68ca94b,final,0.120,0.000,0.100,0,0,1507427,ECO of signoff-15's frozen database (rounds at 37cbe8c); SIGNOFF PASS 29 checks under the late rules; 41.074 mW; port skew 0.409 ns; own clock report fails skew 0.644 ns (limit 0.6); scan shift utilisation and hand-off views pass
+grt-16,2026-12-26,1cd3e73,eco_grt,-0.544,,0.015,,,,ECO of signoff-15's frozen database at global route with a copy left in place of the moved clkbuf_7_72 for its two other loads; own clock report at global route skew 0.571 ns (0.619 ns at 68ca94b) and latest sink 2.734 ns (2.823)
+signoff-16,2026-12-26,1cd3e73,final,0.329,0.000,0.100,0,0,1322491,signoff-15's frozen build folder copied into a clean clone (stamps matched); SIGNOFF PASS 28 checks; every recorded figure equal to signoff-15's; own checks and hand-off views pass
+signoff-16-eco,2026-12-26,1cd3e73,final,0.081,0.000,0.100,0,0,1506141,ECO of signoff-15's frozen database with the copy of moved tree buffers and useful skew bounded by the earliest sink plus 0.55 ns; SIGNOFF PASS 29 checks under the late rules; 41.010 mW; port skew 0.342 ns; own clock report 2.738 ns insertion and 0.573 ns skew; sign-off skew over the registers 0.528 ns

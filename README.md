@@ -26,8 +26,8 @@ not hold.
 
 **Release 1.1** (clock gating for power, at the frozen outline, clock and
 targets, and the mends of seven defects found at the ports) is **signed off
-at both levels** (SIGNOFF PASS), with one own target missed at the ECO
-level, the clock report's skew. Its RTL puts eleven more register groups behind
+at both levels** (SIGNOFF PASS), and the project's own checks pass at both.
+Its RTL puts eleven more register groups behind
 clock gates (4,114 flip-flops, 17.1 mW of release 1.0's register power,
 specification section "Clock gates"), its clock tree clones each gate at
 its leaf buffers with a distribution of its own, `scan_en` is timed in the
@@ -49,19 +49,20 @@ signoff-15, run record 34) and signed off at commit 8d55290: SIGNOFF PASS
 with 28 checks, DRC and LVS included, at **39.7 mW** on the workload against
 the goal of 50.0 mW (66.8 mW in release 1.0). The project's own checks and
 the hand-off views of that level pass, the clock report at 2.519 ns of
-insertion and 0.510 ns of skew.
+insertion and 0.510 ns of skew. The same database was judged again at
+1cd3e73 (run signoff-16, run record 35), SIGNOFF PASS with 28 checks and
+every recorded figure unchanged.
 
-The ECO level of the same frozen database was signed off at commit 68ca94b
-(run signoff-15, run record 34): SIGNOFF PASS with 29 checks under the late
-rules, DRC and LVS included, at **41.1 mW**, setup +0.120 ns, hold
-+0.100 ns and port skew 0.409 ns. Its repair rounds pad capture clocks
-where setup needs it, and a repeater drives the tree loads across an SRAM
-(doc/eco.rst). Its scan shift, utilisation and hand-off view checks pass,
-but the project's clock report fails its skew target at this level:
-0.644 ns over all sinks against 0.6 ns (see Closed and open).
-`signoff run --release` then passed at both levels on the same databases,
-with nothing open (runs release-8 and release-9, at 7c1c871 and 49964f9,
-where only documents and the pending list had changed).
+The ECO level of the same frozen database was built again and signed off
+at commit 1cd3e73 (run signoff-16, run record 35): SIGNOFF PASS with 29
+checks under the late rules, DRC and LVS included, at **41.0 mW**, setup
++0.081 ns, hold +0.0998 ns and port skew 0.342 ns. The project's clock
+report passes with 2.738 ns of insertion and 0.573 ns of skew over all
+sinks, and the scan shift, utilisation and hand-off view checks pass. A
+tree buffer that the ECO moves across an SRAM leaves a copy in its old
+place for its other loads, and the repair rounds pad capture clocks where
+setup needs it, no later than 0.55 ns after the earliest sink
+(doc/eco.rst).
 
 A rebuild on one machine gives the same design. A second build of f48d0be
 (run rebuild-4) gave every stage file of both levels, through both GDS
@@ -73,13 +74,13 @@ The build path, the environment and the cores bound to the process do not
 change the clock tree stage (run record 28).
 
 The table gives release 1.1's figures beside release 1.0's. Figures marked
-signoff-15 are from commit 8d55290 for the frozen level and from the commit
-named for the ECO level.
+signoff-15 are from commit 8d55290 (frozen level), and those marked
+signoff-16 are from commit 1cd3e73 (ECO level).
 
 | Target | Limit | Release 1.1 | Release 1.0 | Run, commit (1.1) |
 |---|---|---|---|---|
 | Power on the sustained workload, frozen | <= 50.0 mW (goal) | 39.7 mW | 66.8 mW | signoff-15, 8d55290 |
-| Power on the sustained workload, ECO | <= 50.0 mW (goal) | 41.1 mW | 67.8 mW | signoff-15, 68ca94b |
+| Power on the sustained workload, ECO | <= 50.0 mW (goal) | 41.0 mW | 67.8 mW | signoff-16, 1cd3e73 |
 | Power by group: clock tree, registers, logic, SRAMs | (figure) | 17.6, 20.9, 1.2, 0.08 mW | 27.4, 37.9, 1.3, 0.08 mW | signoff-15, 8d55290 |
 | Register power by unit: tunnel, scheduler, parser, register block | (figure) | 9.4, 0.95, 0.34, 0.73 mW (before the port mends) | 20.3, 4.7, 1.8, 1.7 mW | power-1, 19e9147 |
 | Setup and hold at sign-off | slack >= 0 | +0.329 ns, +0.0997 ns (fast corner) | +0.215, +0.096 ns | signoff-15, 8d55290 |
@@ -101,20 +102,20 @@ named for the ECO level.
 | `scan_en` timed in the shift mode | slack >= 0 | shift-mode setup +30.29 ns and hold +0.0997 ns at sign-off | not timed | signoff-15, 8d55290 |
 | Scan shift through every chain | all chains | 17 chains flush; the bad netlists fail as expected | 17 chains | signoff-15, 8d55290 |
 | Four-state run, hand-off views | pass | pass, every bad input rejected | pass | signoff-15, 8d55290 |
-| ECO level: sign-off | SIGNOFF PASS | PASS, 29 checks under the late rules, DRC and LVS included | PASS, 29 checks | signoff-15, 68ca94b |
-| ECO level: setup, hold, port skew, clock-pin slew | slack >= 0, <= 0.5 ns, <= 150 ps | +0.120 ns, +0.100 ns, 0.409 ns, 65.6 ps | +0.194, +0.103 ns, 0.173 ns, 132.2 ps | signoff-15, 68ca94b |
-| ECO level: power by group: clock tree, registers, logic, SRAMs | (figure) | 18.3, 20.9, 1.7, 0.08 mW | | signoff-15, 68ca94b |
-| ECO level: IR drop, utilisation, banned instances | <= 3%, 52% at freeze, 0 | 0.092%, 54.42% routed, 0 of 345,802 | 0.080%, 53.56%, 0 | signoff-15, 68ca94b |
-| ECO level: core insertion delay and skew, all sinks (own script, late rules) | <= 3.0 ns, <= 0.6 ns | **2.838 ns, 0.644 ns (skew missed)**; SRAM lead 0.041 to 0.215 ns | 2.609 ns, 0.422 ns | signoff-15, 68ca94b |
-| ECO level: scan shift, hand-off views | all chains, pass | 17 chains flush; every view check passes | pass | signoff-15, 68ca94b |
+| ECO level: sign-off | SIGNOFF PASS | PASS, 29 checks under the late rules, DRC and LVS included | PASS, 29 checks | signoff-16, 1cd3e73 |
+| ECO level: setup, hold, port skew, clock-pin slew | slack >= 0, <= 0.5 ns, <= 150 ps | +0.081 ns, +0.0998 ns, 0.342 ns, 64.0 ps | +0.194, +0.103 ns, 0.173 ns, 132.2 ps | signoff-16, 1cd3e73 |
+| ECO level: power by group: clock tree, registers, logic, SRAMs | (figure) | 18.3, 20.9, 1.7, 0.08 mW | | signoff-16, 1cd3e73 |
+| ECO level: IR drop, utilisation, banned instances | <= 3%, 52% at freeze, 0 | 0.094%, 54.41% routed, 0 of 345,809 | 0.080%, 53.56%, 0 | signoff-16, 1cd3e73 |
+| ECO level: core insertion delay and skew, all sinks (own script, late rules) | <= 3.0 ns, <= 0.6 ns | 2.738 ns, 0.573 ns; SRAM lead 0.023 to 0.215 ns; sign-off figure over the registers 0.528 ns | 2.609 ns, 0.422 ns | signoff-16, 1cd3e73 |
+| ECO level: scan shift, hand-off views | all chains, pass | 17 chains flush; every view check passes | pass | signoff-16, 1cd3e73 |
 
 ## Release 1.0
 
 The table gives each target with the latest measured figure, the run that
 produced it and the commit of the files that run used. Runs are described in
 [runs/](runs/). runs/signoff.csv holds the figures that the sign-off command
-recorded for release 1.1's two levels (signoff-15); those of signoff-10
-are in its commit, f48d0be.
+recorded for release 1.1's two levels in signoff-16, the frozen level's
+equal to signoff-15's; those of signoff-10 are in its commit, f48d0be.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -157,23 +158,20 @@ are in its commit, f48d0be.
 ## Closed and open
 
 Release 1.1's RTL, bench and function checks are complete, and both levels
-of signoff-15 end SIGNOFF PASS. These items remain open or weak:
+end SIGNOFF PASS, the frozen level in signoff-15 and signoff-16 and the ECO
+level in signoff-16. These items remain open or weak:
 
-- The project's clock report on the ECO database fails its skew target:
-  0.644 ns over all sinks against 0.6 ns, from the boot2 SRAM clock pin
-  (2.194 ns) to the guard2 read registers (2.838 ns). Insertion (latest
-  2.838 ns of 3.0 ns), port skew and every sign-off clock check pass. Under
-  the late rules the guard2 read path needs its late capture clock, so the
-  frozen pads above those registers cannot simply be taken out, and the
-  ECO's useful skew may pad capture leaves up to the latest register. A
-  trial that gave those pads the tree's root buffer made the registers
-  later, not earlier (run record 34). tb/pending lists it.
-- `make signoff` was not run as one command for signoff-15: the build was
-  `make gds`, restarted at the repair stage at a later commit, then the
-  sign-off targets of each level.
+- `make signoff` was not run as one command for release 1.1. The frozen
+  level was built by `make gds` in signoff-15, restarted at the repair
+  stage at a later commit. Signoff-16 copied that build folder into a clean
+  clone of 1cd3e73, where the frozen stamps matched, built the ECO on it
+  and ran the sign-off targets of each level.
+- The ECO's skew over all sinks, 0.573 ns, is 0.027 ns inside the target.
+  Its latest sink is a tunnel ingress register behind the repeater that the
+  ECO adds at the parity SRAM, and its earliest the guard2 SRAM clock pin.
 - Of the design review's findings, F2 (aim the SRAM lead at its band) is
-  not changed. The SRAM leads of signoff-15 are 0.062 to 0.258 ns (frozen)
-  and 0.041 to 0.215 ns (ECO).
+  not changed. The SRAM leads are 0.062 to 0.258 ns at the frozen level
+  (signoff-15) and 0.023 to 0.215 ns at the ECO level (signoff-16).
 - Control mutant 104 survives: it sets an action entry that is always
   written again before it is read, so no stimulus can see it, and the
   sign-off command's own proof of it ran out of time. The bench cases for
@@ -181,8 +179,8 @@ of signoff-15 end SIGNOFF PASS. These items remain open or weak:
   fixed `bb_` word counts, so a change of the reassembly pipeline's depth
   would leave them passing without testing what they were written for.
 - The ECO's useful skew pads capture leaves before the setup repair, so it
-  also pads leaves that sizing alone might have mended (20 leaves, 38 pads
-  in signoff-15's first round).
+  also pads leaves that sizing alone might have mended (14 leaves, 20 pads
+  in signoff-16's first round).
 - The Murphi pipeline model of the mended admission rules explores its
   whole state space with no property failure or deadlock but misses three
   covers (doc/protocol_model.rst), and the reference model does not model
