@@ -131,6 +131,11 @@ The frozen level's sign-off at 1cd3e73 ended SIGNOFF PASS with 28 checks,
 and every figure that it recorded in ``runs/signoff.csv`` equals
 signoff-15's. Its own checks, bad cases and hand-off views passed.
 
+``signoff run --release`` on the ECO database (run release-10, at 94fc6b2,
+where only documents and comments had changed) ended ``SIGNOFF PASS
+tfe_eco: 30 passed`` with nothing open, mutants 27 of 30 and 19 of 20
+(control). The frozen database is release-8's, unchanged.
+
 6. Not run
 ==========
 

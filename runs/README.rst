@@ -142,6 +142,11 @@ eco-16      1cd3e73     ``make signoff-eco`` on signoff-16's ECO      SIGNOFF PA
                                                                       late rules); own clock report passes
 ci-18       1cd3e73     ``.ci/run`` on a clean clone, empty HOME      passes in 21 min 5 s, at low priority
                                                                       beside the ECO's sign-off
+release-10  94fc6b2     ``signoff run --release`` on signoff-16,      SIGNOFF PASS, 30 checks, nothing open
+                        ECO level                                     (DRC 1,252 s); mutants 27 of 30 and
+                                                                      19 of 20
+ci-19       94fc6b2     ``.ci/run`` on a clean clone, empty HOME      passes in 17 min 25 s, at low priority
+                                                                      beside release-10
 ==========  ==========  ============================================  ======================================
 
 Records:

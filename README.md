@@ -62,7 +62,10 @@ sinks, and the scan shift, utilisation and hand-off view checks pass. A
 tree buffer that the ECO moves across an SRAM leaves a copy in its old
 place for its other loads, and the repair rounds pad capture clocks where
 setup needs it, no later than 0.55 ns after the earliest sink
-(doc/eco.rst).
+(doc/eco.rst). `signoff run --release` then passed with nothing open on
+the frozen database (run release-8, at 7c1c871) and on signoff-16's ECO
+database (run release-10, 30 checks, at 94fc6b2, where only documents and
+comments had changed since 1cd3e73).
 
 A rebuild on one machine gives the same design. A second build of f48d0be
 (run rebuild-4) gave every stage file of both levels, through both GDS
@@ -256,8 +259,8 @@ SG13G2 PDK is read from `$PDK_ROOT` and the platform views from
 The test command, which CI runs, is `.ci/run` (it calls `make ci`: the
 function checks of `signoff run` with coverage and mutants, the flow through
 global placement with its floorplan check, the four-state run with its bad
-case, and the early sign-off on the placed database; 15 min 3 s on a clean
-clone in run ci-17, at low priority beside a sign-off run). Other targets:
+case, and the early sign-off on the placed database; 17 min 25 s on a clean
+clone in run ci-19, at low priority beside a sign-off run). Other targets:
 
 | Target | Does |
 |---|---|
